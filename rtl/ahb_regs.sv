@@ -31,7 +31,6 @@ module ahb_regs #(
   localparam logic [31:0] ID_VALUE = {16'hED9C, 8'h01, 4'h0, 4'(LANES)};
 
   typedef enum logic [2:0] {
-    START,
     ERROR_FIRST,
     ERROR_SECOND,
     IDLE,
@@ -48,6 +47,8 @@ module ahb_regs #(
   logic [9:0]  phase_addr;
   logic        hold_valid;
   logic [42:0] hold_data;
+  logic        error_first;
+  logic        error_second;
 
   logic        transfer;
   logic        size_ok;
@@ -103,16 +104,12 @@ module ahb_regs #(
   // Step the transfer state with registered responses
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= START;
-      hreadyout_q <= 1'b0;
+      state <= IDLE;
+      hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
     end else begin
       case (state)
-        START: begin
-          state <= ERROR_FIRST;
-          hresp_q <= 1'b1;
-        end
         ERROR_FIRST: begin
           state <= ERROR_SECOND;
           hreadyout_q <= 1'b1;
@@ -170,8 +167,17 @@ module ahb_regs #(
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  // Refuse a transfer presented while the bridge is still in reset
+  // These two registers have no reset because they must answer during it. Each
+  // takes a known value at the first edge of hclk in reset, since no transfer is
+  // presented while hresetn is low.
+  always_ff @(posedge hclk) begin
+    error_first <= transfer && !rst_n;
+    error_second <= error_first;
+  end
+
+  assign ahb_hreadyout = hreadyout_q && !error_first;
+  assign ahb_hresp = hresp_q || error_first || error_second;
   assign ahb_hrdata = hrdata_q;
   assign cmd_valid = hold_valid;
   assign cmd_data = hold_data;

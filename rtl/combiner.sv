@@ -312,9 +312,10 @@ module combiner #(
       b_read[p] <= store[a_row][p];
     end
 
+    // Hold the sum on noise words, whose index 10 lies past the row
     if (soft_write && (b_row == a_row) && (b_index == a_index)) begin
       b_acc <= soft_sum;
-    end else begin
+    end else if ((a_index < 4'd10) && (int'(a_row) < ROWS)) begin
       b_acc <= store[a_row][a_index];
     end
 
@@ -439,5 +440,11 @@ module combiner #(
       end
     end
   end
+
+  // check lane words and the lane pick stay in range
+  for (genvar l = 0; l < LANES; l++) begin : g_word_checks
+    assert property (@(posedge clk) disable iff (!rst_n) cmb_valid[l] |-> (int'(cmb_user[l]) < USERS) && (cmb_sfslot[l] != 2'd3) && (cmb_index[l] <= 4'd10));
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) int'(last_lane) < LANES);
 
 endmodule

@@ -97,8 +97,9 @@ module fht_dec
   end
 
   // load soft bits from the beats
+  // Only beats 0 to 2 exist, and the store holds exactly their 30 soft bits.
   always_ff @(posedge clk) begin
-    if (dec_valid && (state == IDLE)) begin
+    if (dec_valid && (state == IDLE) && (dec_beat != 2'd3)) begin
       for (int k = 0; k < 10; k++) begin
         soft_bit[10 * int'(dec_beat) + k] <= dec_soft[8 * k +: 8];
       end
@@ -348,12 +349,7 @@ module fht_dec
     end
   end
 
-  // check beats arrive only while idle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      assert (!dec_valid || ((state == IDLE) && (dec_beat != 2'd3)));
-    end
-  end
+  // check beats 0 to 2 arrive only while idle
+  assert property (@(posedge clk) disable iff (!rst_n) dec_valid |-> (state == IDLE) && (dec_beat != 2'd3));
 
 endmodule

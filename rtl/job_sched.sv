@@ -234,7 +234,7 @@ module job_sched #(
   // ACTIVE holds the new context from the second cycle of an application. Ready events of the
   // user are ignored for HOLD cycles, longer than the scan pipeline, so none mixes old and new.
   assign k_request      = (walk_active & (walk_count < 5'(USERS))) | (apply_busy & (apply_count == 4'd1));
-  assign k_request_user = walk_active ? UW'(walk_count) : apply_user;
+  assign k_request_user = (walk_active && (walk_count < 5'(USERS))) ? UW'(walk_count) : apply_user;
 
   // choose the first path-0 subframe starting 256 chips or more after fc
 
@@ -466,7 +466,7 @@ module job_sched #(
   logic [17:0]   s6_candidate [6];
   logic [13:0]   s7_base;
 
-  assign scan_user = UW'(scan_index >> 2);
+  assign scan_user = scan_issue ? UW'(scan_index >> 2) : '0;
   assign scan_path = scan_index[1:0];
 
   assign s2_since_raw   = {1'b0, round_x} - {1'b0, s1_offset};
@@ -1183,5 +1183,12 @@ module job_sched #(
       end
     end
   end
+
+  // check table and user indices stay in range
+  assert property (@(posedge clk) disable iff (!rst_n) ev_live |-> int'(ev_index) < ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) staged |-> int'(staged_index) < ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> int'(d_index) < ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) k3_valid |-> int'(k3_user) < USERS);
+  assert property (@(posedge clk) disable iff (!rst_n) (int'(group) < GROUPS) && (int'(result_user) < USERS) && (int'(stage_index) < ENTRIES) && (int'(drop_index) < ENTRIES));
 
 endmodule

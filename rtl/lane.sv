@@ -304,4 +304,7 @@ module lane
   assign cmb_sfslot = subframe_slot;
   assign job_done   = cmb_valid & cmb_ready & (cmb_index == 4'd10);
 
+  // check accepted jobs start inside the buffer and the frame
+  assert property (@(posedge clk) disable iff (!rst_n) accept |-> (job_c0 < 14'd10240) && (job_slot < 4'd15));
+
 endmodule

@@ -354,10 +354,14 @@ module lane_estimate
         end
         OP_SOFT1: begin
           // v = sat12(S >>> 9), S already rounded
-          if (mac_acc[35:20] == 16'h0000 || mac_acc[35:20] == 16'hffff) begin
-            soft_value[soft_count] <= mac_acc[20:9];
-          end else begin
-            soft_value[soft_count] <= mac_acc[35] ? 12'h800 : 12'h7ff;
+          for (int k = 0; k < 10; k++) begin
+            if (soft_count == 4'(k)) begin
+              if (mac_acc[35:20] == 16'h0000 || mac_acc[35:20] == 16'hffff) begin
+                soft_value[k] <= mac_acc[20:9];
+              end else begin
+                soft_value[k] <= mac_acc[35] ? 12'h800 : 12'h7ff;
+              end
+            end
           end
         end
         default: begin
@@ -405,5 +409,8 @@ module lane_estimate
   assert property (@(posedge clk) disable iff (!rst_n)
     !symbol_valid || !(pilot_step || square_request || soft_request || op == OP_SQ0 || op == OP_SOFT0));
   /* verilator lint_on SYNCASYNCNET */
+
+  // check the soft-value count stays in range
+  assert property (@(posedge clk) disable iff (!rst_n) write_back && (op == OP_SOFT1) |-> soft_count < 4'd10);
 
 endmodule

@@ -142,4 +142,7 @@ module res_queue (
     end
   end
 
+  // check the pointers stay in range
+  assert property (@(posedge clk) disable iff (!rst_n) (head < 3'(SPARE)) && (tail < 3'(SPARE)));
+
 endmodule
