@@ -4,7 +4,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Add a clock buffer at a place in microns and give it a new output net
+# Output pin of a tree cell
+proc output_pin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} { return GCLK }
+    expr {[string match *inv* $master] ? "Y" : "X"}
+}
+
+# Add a clock buffer or inverter at a place in microns and give it a new output net
 proc clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -12,7 +19,7 @@ proc clock_buffer {name master x y input} {
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    [$inst findITerm [output_pin $inst]] connect $net
     return $net
 }
 
@@ -52,15 +59,15 @@ proc move_pins {group net} {
     }
 }
 
-# Hang a set of sink pins on a trunk net through branches, clusters and leaves
+# Hang a set of sink pins on a net through branches, clusters and leaves
 # Leaf buffers take up to 20 sinks within 100 um, cluster buffers up to 8 leaves within
-# 300 um and branch buffers up to 4 clusters, so every sink sits exactly three buffers
-# below the trunk. The branches stand side by side from the given place, step microns
-# apart.
-proc hang_sinks {prefix iterms x y trunk step} {
+# 300 um and branch buffers up to 4 clusters within 450 um, so every sink sits exactly
+# three buffers below the net. The branches stand side by side from the given place,
+# step microns apart, so that the net that feeds them carries almost no wire.
+proc hang_sinks {prefix iterms x y trunk step {branch_master sky130_fd_sc_hd__clkbuf_16}} {
     set level [lmap iterm $iterms { list $iterm {*}[pin_place $iterm] }]
     set counts {}
-    foreach {kind limit span} {leaf 20 100 cluster 8 300 branch 4 1e9} {
+    foreach {kind limit span} {leaf 20 100 cluster 8 300 branch 4 450} {
         set next {}
         set index 0
         foreach group [bisect $level $limit $span] {
@@ -70,8 +77,9 @@ proc hang_sinks {prefix iterms x y trunk step} {
             } else {
                 lassign [centroid $group] place_x place_y
             }
-            move_pins $group [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $place_x $place_y $trunk]
-            if {$kind eq "cluster"} { lappend ::cluster_buffers [$::block findInst $name] }
+            set master [expr {$kind eq "branch" ? $branch_master : "sky130_fd_sc_hd__clkbuf_16"}]
+            move_pins $group [clock_buffer $name $master $place_x $place_y $trunk]
+            lappend ::tree_buffers($kind) [$::block findInst $name]
             lappend next [list [[$::block findInst $name] findITerm A] $place_x $place_y]
             incr index
         }
@@ -81,8 +89,42 @@ proc hang_sinks {prefix iterms x y trunk step} {
     return $counts
 }
 
+# Nearest channel to a place
+proc nearest_channel {x} {
+    set best 0
+    for {set i 1} {$i < [llength $::channels]} {incr i} {
+        if {abs($x - [lindex $::channels $i]) < abs($x - [lindex $::channels $best])} { set best $i }
+    }
+    return $best
+}
+
+# Sort sink pins by channel and half
+proc sort_sinks {iterms} {
+    set columns [dict create]
+    foreach iterm $iterms {
+        lassign [pin_place $iterm] x y
+        dict lappend columns [list [nearest_channel $x] [expr {$y > $::row_middle ? "north" : "south"}]] $iterm
+    }
+    return $columns
+}
+
+# Hang the half columns of a set of sinks on column nets
+# Each column net reaches the branches of its north half at the channel's north mouth and
+# those of its south half at the south mouth, so one wire runs down each channel.
+proc hang_columns {prefix columns column_net {branch_master sky130_fd_sc_hd__clkbuf_16}} {
+    dict for {key iterms} $columns {
+        lassign $key column half
+        set x [lindex $::channels $column]
+        set y [expr {$half eq "north" ? $::row_top + 14.0 : $::row_bottom - 14.0}]
+        lassign [hang_sinks ${prefix}_${column}_$half $iterms $x $y [dict get $column_net $column] \
+            [expr {$half eq "north" ? 8.0 : -8.0}] $branch_master] leaves clusters branches
+        puts [format "clock spine: %s column %d %s at %.1f %.1f, %d sinks, %d leaves, %d clusters, %d branches" \
+            $prefix $column $half $x $y [llength $iterms] $leaves $clusters $branches]
+    }
+}
+
 # Find the root net and its sinks
-set cluster_buffers {}
+array set tree_buffers {root {} node {} column {} branch {} cluster {} leaf {}}
 set mux [$block findInst u_clk_mux_core.u_cell]
 set root [[$mux findITerm X] getNet]
 set gates {}
@@ -108,121 +150,187 @@ for {set i 0} {$i < [llength $macros] - 1} {incr i} {
 set row_bottom [expr {[lindex $macros 0 2] / double($dbu)}]
 set row_top [expr {[lindex $macros 0 3] / double($dbu)}]
 set row_middle [expr {($row_bottom + $row_top) / 2.0}]
-
-# Use the stronger mux, which drives the two roots
-$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
-
-# Place the roots and the spine nodes
-# Two roots beside the mux each drive one half of the met3 trunk in the north band. At
-# the middle of each half, two node buffers split it again, so that no trunk segment
-# is longer than about 1.3 mm.
-set mux_box [$mux getBBox]
-set middle [expr {[$mux_box xMin] / double($dbu)}]
-set root_y [expr {[$mux_box yMin] / double($dbu) - 10.0}]
 set trunk_y [expr {$row_top + 40.0}]
-set west_x [expr {([lindex $channels 0] + $middle) / 2.0}]
-set east_x [expr {([lindex $channels end] + $middle) / 2.0}]
-set west_root [clock_buffer clk_core_root_west sky130_fd_sc_hd__clkbuf_16 [expr {$middle - 5.0}] $root_y $root]
-set east_root [clock_buffer clk_core_root_east sky130_fd_sc_hd__clkbuf_16 [expr {$middle + 5.0}] $root_y $root]
-set nodes [list \
-    [clock_buffer clk_core_node_0 sky130_fd_sc_hd__clkbuf_16 [expr {$west_x - 5.0}] $trunk_y $west_root] [expr {-1e9}] $west_x \
-    [clock_buffer clk_core_node_1 sky130_fd_sc_hd__clkbuf_16 [expr {$west_x + 5.0}] $trunk_y $west_root] $west_x $middle \
-    [clock_buffer clk_core_node_2 sky130_fd_sc_hd__clkbuf_16 [expr {$east_x - 5.0}] $trunk_y $east_root] $middle $east_x \
-    [clock_buffer clk_core_node_3 sky130_fd_sc_hd__clkbuf_16 [expr {$east_x + 5.0}] $trunk_y $east_root] $east_x 1e9]
 
-# Sort the sinks into columns, one per channel, and split each at the SRAMs' middle
-set columns [dict create]
-foreach iterm $sinks {
-    lassign [pin_place $iterm] x y
-    set best 0
-    for {set i 1} {$i < [llength $channels]} {incr i} {
-        if {abs($x - [lindex $channels $i]) < abs($x - [lindex $channels $best])} { set best $i }
+# Set the mux at the middle of the strip and use its stronger size
+# The roots stand beside it, so the west and east trunks are equally long.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
+$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+$mux setLocation [expr {round(($die_middle - 5.0) * $dbu)}] [[$mux getBBox] yMin]
+set mux_y [expr {[[$mux getBBox] yMin] / double($dbu)}]
+set root_y [expr {$mux_y - 10.0}]
+
+# Place the roots and the nodes
+# Each root beside the mux drives one node on the met3 trunk in the north band, and each
+# node drives one column buffer at the north mouth of each of its channels. A node stands
+# at the channel of its group nearest the middle, or at the middle channel of three, so
+# that the long wire is the root's. Roots and
+# columns are inverters, a pair on every path, because an inverter drives these nets in
+# about half the time of a buffer of the same size. The roots stay buffers, whose small
+# input keeps the mux fast.
+set node_columns {{0 1} {2 3} {4 5} {6 7 8}}
+set column_net [dict create]
+set index 0
+foreach group $node_columns {
+    set xs [lmap column $group { lindex $channels $column }]
+    set node_x [lindex [lsort -real -command {apply {{a b} {
+        expr {abs($a - $::die_middle) < abs($b - $::die_middle) ? -1 : 1}
+    }}} [lrange [lsort -real $xs] [expr {[llength $xs] > 2}] end-[expr {[llength $xs] > 2}]]] 0]
+    set side [expr {$node_x < $die_middle ? -1 : 1}]
+    set root_net [clock_buffer clk_core_root_$index sky130_fd_sc_hd__clkbuf_16 \
+        [expr {$die_middle + $side * (8.0 + 8.0 * ($index % 2))}] $root_y $root]
+    lappend ::tree_buffers(root) [$block findInst clk_core_root_$index]
+    set node_net [clock_buffer clk_core_node_$index sky130_fd_sc_hd__clkinv_16 $node_x $trunk_y $root_net]
+    lappend ::tree_buffers(node) [$block findInst clk_core_node_$index]
+    foreach column $group {
+        dict set column_net $column [clock_buffer clk_core_column_$column sky130_fd_sc_hd__clkinv_16 \
+            [lindex $channels $column] [expr {$row_top + 24.0}] $node_net]
+        lappend ::tree_buffers(column) [$block findInst clk_core_column_$column]
     }
-    dict lappend columns [list $best [expr {$y > $row_middle ? "north" : "south"}]] $iterm
+    incr index
 }
 
-# Hang each half column on its branches
-# All branches of a channel stand side by side at its north mouth, so that the node
-# that feeds them drives no wire down the channel: the north ones east of the channel's
-# centre line and the south ones west of it.
-dict for {key iterms} $columns {
-    lassign $key column half
-    set x [lindex $channels $column]
-    foreach {node from to} $nodes {
-        if {$x >= $from && $x < $to} break
-    }
-    set y [expr {$row_top + 14.0}]
-    lassign [hang_sinks clk_core_${column}_$half $iterms $x $y $node [expr {$half eq "north" ? 8.0 : -8.0}]] \
-        leaves clusters branches
-    puts [format "clock spine: column %d %s at %.1f %.1f, %d sinks, %d leaves, %d clusters, %d branches" \
-        $column $half $x $y [llength $iterms] $leaves $clusters $branches]
-}
+# Hang the free registers on the columns
+hang_columns clk_core [sort_sinks $sinks] $column_net
 
-# Hang the clock gates on the west root
-# A gate and one buffer right beside it stand in for a spine node, so that the gate's
-# weak output sees almost no wire and the registers behind it sit as deep as the others.
+# Hang each clock gate on a root of its own
+# The lane registers stand in the south band. Each gate is set at the middle of its
+# registers, below an inverter pair that runs from the mux to the gates, and the gate
+# drives two node buffers, west and east, which reach the branches at the south mouths.
+set gate_places [lmap iterm $gates {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    set xs [lmap load [$gated getITerms] { expr {[$load getInst] eq [$iterm getInst] ? [continue] : [lindex [pin_place $load] 0]} }]
+    expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
+}]
+set gates_x [expr {[tcl::mathop::+ {*}$gate_places] / [llength $gate_places]}]
+set gate_relay [clock_buffer clk_core_root_gates sky130_fd_sc_hd__clkinv_16 $die_middle [expr {$root_y - 10.0}] $root]
+lappend ::tree_buffers(root) [$block findInst clk_core_root_gates]
+set gate_root [clock_buffer clk_core_node_gates sky130_fd_sc_hd__clkinv_16 $gates_x [expr {$row_bottom - 40.0}] $gate_relay]
+lappend ::tree_buffers(node) [$block findInst clk_core_node_gates]
+set gate_cells {}
 foreach iterm $gates {
     set gate [$iterm getInst]
     $gate swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
     $iterm disconnect
-    $iterm connect $west_root
+    $iterm connect $gate_root
     set gated [[$gate findITerm GCLK] getNet]
     set loads [lmap load [$gated getITerms] { expr {[$load getInst] eq $gate ? [continue] : $load} }]
-    lassign [pin_place [$gate findITerm GCLK]] x y
+    set places [lmap load $loads { pin_place $load }]
+    set gate_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+    set gate_y [expr {$row_bottom - 30.0}]
+    lappend gate_cells $gate
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
     set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-    set node [clock_buffer ${name}_node sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
-    lassign [hang_sinks $name $loads [expr {$x + 8.0}] $y $node 8.0] leaves clusters branches
-    puts [format "clock spine: gate %s, %d sinks, %d leaves, %d clusters, %d branches" \
-        [$gate getName] [llength $loads] $leaves $clusters $branches]
+    set columns [sort_sinks $loads]
+    set gate_nets [dict create]
+    foreach side {west east} {
+        dict set gate_nets $side [clock_buffer ${name}_node_$side sky130_fd_sc_hd__clkbuf_16 \
+            [expr {$gate_x + ($side eq "west" ? -10.0 : 10.0)}] $gate_y $gated]
+        lappend ::tree_buffers(node) [$block findInst ${name}_node_$side]
+    }
+    set gate_columns [dict create]
+    dict for {key group} $columns {
+        set column [lindex $key 0]
+        dict set gate_columns $column [dict get $gate_nets [expr {[lindex $channels $column] < $gate_x ? "west" : "east"}]]
+    }
+    hang_columns $name $columns $gate_columns
 }
 
 detailed_placement
 
-# Arrival at the sinks two levels below a cluster buffer
-proc cluster_arrivals {cluster arrival} {
-    set arrivals {}
-    foreach leaf_pin [[[$cluster findITerm X] getNet] getITerms] {
-        set leaf [$leaf_pin getInst]
-        if {$leaf eq $cluster} continue
-        foreach sink [[[$leaf findITerm X] getNet] getITerms] {
-            if {[$sink getInst] eq $leaf} continue
-            lappend arrivals [dict get $arrival $sink]
+# Sink pins below a tree buffer or clock gate
+proc sinks_below {inst} {
+    if {[info exists ::below($inst)]} { return $::below($inst) }
+    set pins {}
+    foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        if {[info exists ::tree_member($load)]} {
+            lappend pins {*}[sinks_below $load]
+        } else {
+            lappend pins $iterm
         }
     }
-    return $arrivals
+    set ::below($inst) $pins
+    return $pins
 }
 
-# Slow the clusters that come early
-# Sparse leaves and lightly loaded branches reach their registers sooner. Their cluster
-# buffers get smaller cells until the earliest register under each is within 0.4 ns of
-# the latest register of the tree. The leaves keep their size, so the slew at the
-# registers stays sharp.
+# Worst slew at the loads of a buffer, at ss
+proc output_slew {inst} {
+    set pin [get_pins [get_full_name [get_cells [$inst getName]]]/[output_pin $inst]]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Balance the tree level by level
+# A buffer whose latest register comes early against the latest of the tree gets a
+# smaller cell, one size a pass, from the roots down to the clusters. A smaller cell
+# whose edge would pass 0.45 ns is taken back, so the balance never costs slew. Leaves
+# keep their size.
+foreach kind {root node column branch cluster leaf} {
+    foreach inst $tree_buffers($kind) { set tree_member($inst) 1 }
+}
+foreach iterm $gates { set tree_member([$iterm getInst]) 1 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the roots of the inner channels
+# Their nodes stand close to the mux, so their registers come about half a nanosecond
+# before those of the outer channels. A delay cell in front of such a root takes up most
+# of that, and the sizing below the rest.
+set arrival [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+foreach inst $tree_buffers(root) {
+    set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
+    if {$latest - [tcl::mathfunc::max {*}$under] < 0.35} continue
+    lassign [pin_place [$inst findITerm A]] x y
+    set input [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    set delay_name [$inst getName]_delay
+    [$inst findITerm A] connect [clock_buffer $delay_name sky130_fd_sc_hd__clkdlybuf4s18_2 $x [expr {$y + 5.0}] $input]
+    set tree_member([$block findInst $delay_name]) 1
+    lappend tree_buffers(node) [$block findInst $delay_name]
+    puts [format "clock spine: %s leads by %.3f ns, delay cell added" [$inst getName] [expr {$latest - [tcl::mathfunc::max {*}$under]}]]
+}
+detailed_placement
+
 set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1]
-for {set pass 0} {$pass < 5} {incr pass} {
-    set arrival [dict create]
-    foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-        dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-    }
-    set earliest [dict create]
-    set latest 0.0
-    foreach cluster $cluster_buffers {
-        set arrivals [cluster_arrivals $cluster $arrival]
-        dict set earliest $cluster [tcl::mathfunc::min {*}$arrivals]
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-    }
-    set changed 0
-    dict for {cluster arrival} $earliest {
-        set master [[$cluster getMaster] getName]
-        if {$latest - $arrival > 0.4 && [dict exists $smaller $master]} {
-            $cluster swapMaster [$db findMaster [dict get $smaller $master]]
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 \
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4]
+foreach {kind margin} {root 0.15 column 0.15 branch 0.15 cluster 0.2} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set arrival [dict create]
+        foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+            dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+        set changed 0
+        foreach inst $tree_buffers($kind) {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $smaller $master]} continue
+            set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
+            if {[llength $under] == 0 || $latest - [tcl::mathfunc::max {*}$under] < $margin} continue
+            $inst swapMaster [$db findMaster [dict get $smaller $master]]
+            if {[output_slew $inst] > 0.45} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
             incr changed
         }
+        estimate_parasitics -placement
+        puts [format "clock spine: %s pass %d, latest %.3f, earliest %.3f, %d made smaller" \
+            $kind $pass $latest [tcl::mathfunc::min {*}[dict values $arrival]] $changed]
+        if {!$changed} break
     }
-    puts [format "clock spine: pass %d, latest %.3f, earliest %.3f, %d clusters made smaller" \
-        $pass $latest [tcl::mathfunc::min {*}[dict values $earliest]] $changed]
-    if {!$changed} break
+}
+
+# Keep the tree as built
+# Timing repair sizes every cell for slack and area, which would undo the balance.
+foreach kind {root node column branch cluster leaf} {
+    foreach inst $tree_buffers($kind) { set_dont_touch [get_cells [$inst getName]] }
+}
+foreach cell [concat $gate_cells $mux] {
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$cell getName]]]
 }

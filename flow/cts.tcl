@@ -7,7 +7,7 @@ read_sdc constraints/func.sdc
 set stage cts
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/npc_padding.tcl
 estimate_parasitics -placement
 
 # Buffer the long clock inputs
@@ -26,6 +26,28 @@ foreach {port mux} {clk_core u_clk_mux_core.u_cell clk_cpri u_clk_mux_cpri.u_cel
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $mux/A0] \
             -location [list $x $y] -buffer_name ${port}_input
         puts [format "cts: %s runs %.0f um to its mux, buffered halfway" $port $length]
+    }
+}
+
+# Buffer the test clock on its way to far muxes
+# In shift every domain takes test_clk, whose pin stands at the middle of the north edge.
+# The near muxes get a strong buffer at the pin, and a far mux a strong buffer halfway,
+# as the functional clocks do.
+set test_pin [lindex [[$block findBTerm test_clk] getBPins] 0]
+set from [lindex [$test_pin getBoxes] 0]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -load_pins [get_pins {u_clk_mux_core.u_cell/A1 u_clk_mux_cpri.u_cell/A1}] \
+    -location [list [expr {[$from xMin] / double($dbu)}] [expr {[$from yMin] / double($dbu) - 12.0}]] \
+    -buffer_name test_clk_root
+foreach mux {u_clk_mux_core.u_cell u_clk_mux_cpri.u_cell u_clk_mux_hclk.u_cell} {
+    set to [[$block findInst $mux] getBBox]
+    set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+    if {$length > 400.0} {
+        set x [expr {([$from xMin] + [$to xMin]) / 2.0 / $dbu}]
+        set y [expr {([$from yMin] + [$to yMin]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $mux/A1] \
+            -location [list $x $y] -buffer_name test_clk_input
+        puts [format "cts: test_clk runs %.0f um to %s, buffered halfway" $length $mux]
     }
 }
 
@@ -81,7 +103,8 @@ set means [report_insertion "cts shift ss, before legs:" $sinks]
 # Delay the test clock legs
 # The shorter trees get delay cells in front of their muxes until their shift insertion
 # comes within half a cell of the longest tree. This keeps the hold that crossing flops
-# see in shift small.
+# see in shift small. A cell adds about 0.83 ns at ss, so a tree closer than half of that
+# to the longest gets none.
 set leg_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set legs {}
@@ -90,7 +113,7 @@ foreach {domain mux} {core u_clk_mux_core.u_cell cpri u_clk_mux_cpri.u_cell hclk
     set box [[[ord::get_db_block] findInst $mux] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set step 0.0
+    set step 0.83
     set mean [dict get $means $domain]
     for {set count 0} {$count < 16 && $target - $mean > max(0.5 * $step, 0.1)} {incr count} {
         insert_buffer -buffer_cell $leg_cell -load_pins $load -location $xy -buffer_name test_clk_leg_$domain

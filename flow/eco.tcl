@@ -10,7 +10,7 @@ set sinks [domain_sinks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/npc_padding.tcl
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Read the parasitics
@@ -115,15 +115,6 @@ proc route_in_detail {label} {
     puts "$label drc: [drc_count $report] violations, wiring faults: [check_wiring]"
 }
 
-# Arrival at every clk_core register and SRAM clock pin
-proc core_arrivals {} {
-    set arrival [dict create]
-    foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-        dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-    }
-    return $arrival
-}
-
 # Worst slew at the load pins of a net, on the parasitics last read
 proc load_slew {net} {
     set worst 0.0
@@ -138,49 +129,6 @@ proc load_slew {net} {
 # The sign-off extraction reads about 12% more slew on long nets than the flow's own, so
 # the ECO aims at 0.62 ns against the 0.75 ns limit.
 set slew_aim 0.62
-
-# Split the clock buffers whose loads see too slow an edge
-# Routed trunks and branches carry more wire than the placement estimate. A spine node
-# or branch whose loads see an edge over the aim gets a twin beside it on the same
-# input, which takes the far half of its loads. A twin placed among those loads instead
-# moved their arrivals by over 1 ns. The split comes after the timing repair of the
-# round, because the twins' nets have no parasitics until they are routed.
-proc split_slow_nodes {} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^(clk_core_node_\d+|.*_branch_\d+)$} $name]} continue
-        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm X] getNet]
-        set slew [load_slew $net]
-        if {$slew < $::slew_aim} continue
-        set loads [lmap iterm [$net getITerms] {
-            expr {[$iterm getInst] eq $inst ? [continue] : [list $iterm {*}[[$iterm getInst] getLocation]]}
-        }]
-        if {[llength $loads] < 2} continue
-        set xs [lmap load $loads { lindex $load 1 }]
-        set ys [lmap load $loads { lindex $load 2 }]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        lassign [$inst getLocation] x y
-        set loads [lsort -integer -index $axis $loads]
-        if {abs([lindex $loads 0 $axis] - [expr {$axis == 1 ? $x : $y}]) > abs([lindex $loads end $axis] - [expr {$axis == 1 ? $x : $y}])} {
-            set loads [lreverse $loads]
-        }
-        set far [lrange $loads [expr {[llength $loads] / 2}] end]
-        set twin [odb::dbInst_create $::block [$inst getMaster] ${name}_twin]
-        $twin setLocation [expr {$x + 10000}] $y
-        $twin setPlacementStatus PLACED
-        [$twin findITerm A] connect [[$inst findITerm A] getNet]
-        set twin_net [odb::dbNet_create $::block ${name}_twin_net]
-        $twin_net setSigType CLOCK
-        [$twin findITerm X] connect $twin_net
-        foreach entry $far {
-            set iterm [lindex $entry 0]
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        puts [format "eco: %s drove %d loads with a %.3f ns edge, %d moved to its twin" $name [llength $loads] $slew [llength $far]]
-    }
-}
 
 # Make the drivers of slow signal nets stronger
 # Repair on the incremental global routes reads lighter wires than the extraction, so a
@@ -226,41 +174,6 @@ proc repair_design_free {names value} {
     set_propagated_clock [all_clocks]
 }
 
-# Slow the clusters that come early
-# On extracted wires the south branches of the crowded channels come latest. Clusters
-# whose earliest register leads the latest of the tree by over 0.5 ns get a smaller
-# cell, one size a pass. A cluster whose edge is already slower than 0.4 ns keeps its
-# size, because a smaller cell there broke the slew limit at its leaves.
-proc balance_clusters {} {
-    set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
-        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2]
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set arrival [core_arrivals]
-        set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-        set changed 0
-        foreach cluster [$::block getInsts] {
-            if {![string match *_cluster_* [$cluster getName]]} continue
-            set earliest 1e9
-            foreach leaf_pin [[[$cluster findITerm X] getNet] getITerms] {
-                set leaf [$leaf_pin getInst]
-                if {$leaf eq $cluster} continue
-                foreach sink [[[$leaf findITerm X] getNet] getITerms] {
-                    if {[dict exists $arrival $sink]} { set earliest [expr {min($earliest, [dict get $arrival $sink])}] }
-                }
-            }
-            set master [[$cluster getMaster] getName]
-            set slew [get_property [get_pins [$cluster getName]/X] slew_max_rise]
-            if {$latest - $earliest > 0.5 && $slew < 0.4 && [dict exists $smaller $master]} {
-                $cluster swapMaster [$::db findMaster [dict get $smaller $master]]
-                incr changed
-            }
-        }
-        puts [format "eco: balance pass %d, latest %.3f, earliest %.3f, %d clusters made smaller" \
-            $pass $latest [tcl::mathfunc::min {*}[dict values $arrival]] $changed]
-        if {!$changed} break
-    }
-}
-
 # Put a buffer between every switching port and the logic
 # Sign-off wants a buffer or pad at each port. Ports that carry a clock or a delay cell
 # already have one.
@@ -288,58 +201,27 @@ proc worst_slack {} {
 }
 
 # Repair the functional mode
-# The round always runs, because the routed clock tree needs its slew and balance
-# mended even where timing is met.
+# The clock trees stay as the tree stage built them. The round always runs, because
+# sign-off wants a buffer at every port.
 set db [ord::get_db]
 report_insertion "eco func ss, before:" $sinks
 repair_round eco {
     buffer_bare_ports
-    balance_clusters
     strengthen_slow_drivers
     {repair_design -case_ports -slew_margin 15}
     {repair_timing -setup -setup_margin 0.02}
     {repair_timing -hold -hold_margin 0.02}
-    split_slow_nodes
     {repair_design_free "test_mode scan_en scan_in*" 0}
 }
 set stage eco
 source flow/timing.tcl
 report_insertion "eco func ss:" $sinks
 
-# Even out the test clock legs on extracted wires
-# Each tree's latest register in shift is brought within about half a delay cell of the
-# latest of all, by more delay cells in front of its mux.
-proc balance_legs {} {
-    set latest [dict create]
-    dict for {domain pins} $::sinks {
-        dict set latest $domain [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
-    set step 0.83
-    foreach {domain mux} {core u_clk_mux_core.u_cell cpri u_clk_mux_cpri.u_cell hclk u_clk_mux_hclk.u_cell} {
-        set load [get_pins $mux/A1]
-        set box [[$::block findInst $mux] getBBox]
-        set dbu [$::block getDbUnitsPerMicron]
-        set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        set count 0
-        while {$target - [dict get $latest $domain] > 0.5 * $step && $count < 4} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins $load -location $place \
-                -buffer_name test_clk_leg_$domain
-            set before [dict get $latest $domain]
-            dict set latest $domain [tcl::mathfunc::max {*}[lmap pin [dict get $::sinks $domain] { get_property $pin arrival_max_rise }]]
-            set step [expr {[dict get $latest $domain] - $before}]
-            incr count
-        }
-        puts [format "eco: %s leg, %d delay cells added, latest register %.3f of %.3f" $domain $count [dict get $latest $domain] $target]
-    }
-}
-
 # Repair scan shift
 set_mode shift
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 repair_round eco_shift {
-    balance_legs
     strengthen_slow_drivers
     {repair_design -case_ports -slew_margin 15}
     {repair_timing -hold -hold_margin 0.02}

@@ -27,16 +27,19 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d macros, %.0f um2 of macros, %.0f um2 of cells" [llength $macros] $macro_area $cell_area]
 if {[llength $macros] != 10} { error "expected 10 SRAM macros, found [llength $macros]" }
 
-# Size the core at 44% utilisation and 6:1
+# Set the outline frozen at RTL freeze
+# It was sized once from the frozen netlist at 44% utilisation and 6:1, and stays fixed so
+# that later netlists keep the block's footprint.
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / 0.44}]
-set core_height [expr {$row_height * round(sqrt($core_area / 6.0) / $row_height)}]
-set core_width [expr {$site_width * round(6.0 * $core_height / $site_width)}]
+set core_width 6985.10
+set core_height 1164.16
 set margin_x [expr {23 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: %.1f%% of the core for cells and macros" $utilisation]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site unithd \

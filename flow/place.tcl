@@ -8,7 +8,7 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Pad the tie cells, which break a well rule beside some cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/npc_padding.tcl
 
 # Global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1

@@ -10,7 +10,7 @@ set sinks [domain_sinks]
 set report_dir $build/reports
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/npc_padding.tcl
 
 # Take wire values from the kit's extraction rules
 # The maximum corner of the rules is used for every timing corner, which is pessimistic

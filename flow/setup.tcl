@@ -54,10 +54,12 @@ foreach corner {ss tt ff} {
 }
 
 # Bar cells that repair must not use
+# and2_0 breaks npc.2 beside several cells, and and2_1 has the same size without the fault.
 set_dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
     sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Set wire parasitics for estimates
