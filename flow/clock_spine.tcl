@@ -194,8 +194,7 @@ foreach group $node_columns {
 hang_columns clk_core [sort_sinks $sinks] $column_net
 
 # Hang each clock gate on a root of its own
-# The lane registers stand in the south band. Each gate is set at the middle of its
-# registers, below an inverter pair that runs from the mux to the gates, and the gate
+# Each gate is set at the middle of its registers, in the band that holds most of them, below an inverter pair that runs from the mux to the gates, and the gate
 # drives two node buffers, west and east, which reach the branches at the south mouths.
 set gate_places [lmap iterm $gates {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
@@ -203,9 +202,21 @@ set gate_places [lmap iterm $gates {
     expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
 }]
 set gates_x [expr {[tcl::mathop::+ {*}$gate_places] / [llength $gate_places]}]
+
+# Band of the north or south logic that holds most of a set of sink pins
+proc band_y {iterms} {
+    set north 0
+    foreach iterm $iterms { if {[lindex [pin_place $iterm] 1] > $::row_middle} { incr north } }
+    expr {2 * $north > [llength $iterms] ? $::row_top + 30.0 : $::row_bottom - 30.0}
+}
+set gated_sinks {}
+foreach iterm $gates {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    lappend gated_sinks {*}[lmap load [$gated getITerms] { expr {[$load getInst] eq [$iterm getInst] ? [continue] : $load} }]
+}
 set gate_relay [clock_buffer clk_core_root_gates sky130_fd_sc_hd__clkinv_16 $die_middle [expr {$root_y - 10.0}] $root]
 lappend ::tree_buffers(root) [$block findInst clk_core_root_gates]
-set gate_root [clock_buffer clk_core_node_gates sky130_fd_sc_hd__clkinv_16 $gates_x [expr {$row_bottom - 40.0}] $gate_relay]
+set gate_root [clock_buffer clk_core_node_gates sky130_fd_sc_hd__clkinv_16 $gates_x [band_y $gated_sinks] $gate_relay]
 lappend ::tree_buffers(node) [$block findInst clk_core_node_gates]
 set gate_cells {}
 foreach iterm $gates {
@@ -217,7 +228,7 @@ foreach iterm $gates {
     set loads [lmap load [$gated getITerms] { expr {[$load getInst] eq $gate ? [continue] : $load} }]
     set places [lmap load $loads { pin_place $load }]
     set gate_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
-    set gate_y [expr {$row_bottom - 30.0}]
+    set gate_y [band_y $loads]
     lappend gate_cells $gate
     $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
     set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
@@ -275,24 +286,34 @@ estimate_parasitics -placement
 
 # Delay the roots of the inner channels
 # Their nodes stand close to the mux, so their registers come about half a nanosecond
-# before those of the outer channels. A delay cell in front of such a root takes up most
-# of that, and the sizing below the rest.
+# before those of the outer channels. Delay cells in front of such a root, up to three,
+# take up most of that, and the sizing below the rest.
 set arrival [dict create]
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
     dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrival]]
 foreach inst $tree_buffers(root) {
-    set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
-    if {$latest - [tcl::mathfunc::max {*}$under] < 0.35} continue
-    lassign [pin_place [$inst findITerm A]] x y
-    set input [[$inst findITerm A] getNet]
-    [$inst findITerm A] disconnect
-    set delay_name [$inst getName]_delay
-    [$inst findITerm A] connect [clock_buffer $delay_name sky130_fd_sc_hd__clkdlybuf4s18_2 $x [expr {$y + 5.0}] $input]
-    set tree_member([$block findInst $delay_name]) 1
-    lappend tree_buffers(node) [$block findInst $delay_name]
-    puts [format "clock spine: %s leads by %.3f ns, delay cell added" [$inst getName] [expr {$latest - [tcl::mathfunc::max {*}$under]}]]
+    for {set count 0} {$count < 3} {incr count} {
+        if {$count > 0} {
+            set arrival [dict create]
+            foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+                dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+            }
+        }
+        set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
+        set lead [expr {$latest - [tcl::mathfunc::max {*}$under]}]
+        if {$lead < 0.35} break
+        lassign [pin_place [$inst findITerm A]] x y
+        set input [[$inst findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        set delay_name [$inst getName]_delay_$count
+        [$inst findITerm A] connect [clock_buffer $delay_name sky130_fd_sc_hd__clkdlybuf4s18_2 $x [expr {$y + 5.0 * ($count + 1)}] $input]
+        set tree_member([$block findInst $delay_name]) 1
+        lappend tree_buffers(node) [$block findInst $delay_name]
+        estimate_parasitics -placement
+        puts [format "clock spine: %s leads by %.3f ns, delay cell %d added" [$inst getName] $lead $count]
+    }
 }
 detailed_placement
 
