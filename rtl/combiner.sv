@@ -442,9 +442,14 @@ module combiner #(
   end
 
   // check lane words and the lane pick stay in range
-  for (genvar l = 0; l < LANES; l++) begin : g_word_checks
-    assert property (@(posedge clk) disable iff (!rst_n) cmb_valid[l] |-> (int'(cmb_user[l]) < USERS) && (cmb_sfslot[l] != 2'd3) && (cmb_index[l] <= 4'd10));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        assert (!cmb_valid[l] || ((int'(cmb_user[l]) < USERS) && (cmb_sfslot[l] != 2'd3) && (cmb_index[l] <= 4'd10)));
+      end
+      assert (int'(last_lane) < LANES);
+    end
   end
-  assert property (@(posedge clk) disable iff (!rst_n) int'(last_lane) < LANES);
 
 endmodule

@@ -350,6 +350,11 @@ module fht_dec
   end
 
   // check beats 0 to 2 arrive only while idle
-  assert property (@(posedge clk) disable iff (!rst_n) dec_valid |-> (state == IDLE) && (dec_beat != 2'd3));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!dec_valid || ((state == IDLE) && (dec_beat != 2'd3)));
+    end
+  end
 
 endmodule

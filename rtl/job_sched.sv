@@ -1185,10 +1185,15 @@ module job_sched #(
   end
 
   // check table and user indices stay in range
-  assert property (@(posedge clk) disable iff (!rst_n) ev_live |-> int'(ev_index) < ENTRIES);
-  assert property (@(posedge clk) disable iff (!rst_n) staged |-> int'(staged_index) < ENTRIES);
-  assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> int'(d_index) < ENTRIES);
-  assert property (@(posedge clk) disable iff (!rst_n) k3_valid |-> int'(k3_user) < USERS);
-  assert property (@(posedge clk) disable iff (!rst_n) (int'(group) < GROUPS) && (int'(result_user) < USERS) && (int'(stage_index) < ENTRIES) && (int'(drop_index) < ENTRIES));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!ev_live || (int'(ev_index) < ENTRIES));
+      assert (!staged || (int'(staged_index) < ENTRIES));
+      assert (!d_valid || (int'(d_index) < ENTRIES));
+      assert (!k3_valid || (int'(k3_user) < USERS));
+      assert ((int'(group) < GROUPS) && (int'(result_user) < USERS) && (int'(stage_index) < ENTRIES) && (int'(drop_index) < ENTRIES));
+    end
+  end
 
 endmodule

@@ -305,6 +305,11 @@ module lane
   assign job_done   = cmb_valid & cmb_ready & (cmb_index == 4'd10);
 
   // check accepted jobs start inside the buffer and the frame
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> (job_c0 < 14'd10240) && (job_slot < 4'd15));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!accept || ((job_c0 < 14'd10240) && (job_slot < 4'd15)));
+    end
+  end
 
 endmodule

@@ -411,6 +411,11 @@ module lane_estimate
   /* verilator lint_on SYNCASYNCNET */
 
   // check the soft-value count stays in range
-  assert property (@(posedge clk) disable iff (!rst_n) write_back && (op == OP_SOFT1) |-> soft_count < 4'd10);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(write_back && (op == OP_SOFT1)) || (soft_count < 4'd10));
+    end
+  end
 
 endmodule

@@ -143,6 +143,11 @@ module res_queue (
   end
 
   // check the pointers stay in range
-  assert property (@(posedge clk) disable iff (!rst_n) (head < 3'(SPARE)) && (tail < 3'(SPARE)));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert ((head < 3'(SPARE)) && (tail < 3'(SPARE)));
+    end
+  end
 
 endmodule
