@@ -18,8 +18,10 @@ one chip every 20 ``clk_core`` cycles.
 Conventions
 ===========
 
-Every output is driven straight from a flop. A valid/ready transfer takes place
-at a rising edge at which both valid and ready are 1. A sender that has raised
+Every output is driven straight from a flop, except ``ahb_hreadyout`` and
+``ahb_hresp``. Each of these two passes one gate after its flops and is
+synchronous to ``hclk``. A valid/ready transfer takes place at a rising edge at
+which both valid and ready are 1. A sender that has raised
 valid keeps valid and its payload unchanged until the transfer. The block keeps
 this rule on the result port with one exception, ``res_error``, which can rise
 while a result waits (see results). The demodulator must keep the rule on the
@@ -591,7 +593,9 @@ order they were issued, so a read after a write to the same register returns the
 written value.
 
 An ERROR response takes two cycles: HRESP = 1 with HREADYOUT = 0, then HRESP = 1
-with HREADYOUT = 1. The transfer has no effect.
+with HREADYOUT = 1. The transfer has no effect. ERROR only answers a NONSEQ or
+SEQ transfer in its data phase. In every other cycle HREADYOUT is 1 and HRESP is
+OKAY, also while ``hresetn`` is low from the edge given under resets.
 
 .. list-table::
    :header-rows: 1
@@ -604,12 +608,13 @@ with HREADYOUT = 1. The transfer has no effect.
    * - Address not in the map (0x020 to 0x3FF, offset +0x0C of a user, users
        USERS to 31, 0x800 and above)
      - ERROR
+   * - NONSEQ or SEQ transfer taken while the bridge is in its own reset
+       (see resets)
+     - ERROR
    * - Access to any register but ID while the bridge sees the core in reset
      - ERROR
    * - Read waiting for the core when the bridge sees the core reset
      - ERROR
-   * - First response after the bridge leaves its own reset
-     - ERROR, answering no transfer of the master (see resets)
    * - Write to ID or STATUS
      - OKAY, ignored
    * - Write to COMMIT with bits set at or above USERS
@@ -781,16 +786,22 @@ synchronisers. Every reset must be held low for at least 100 ns.
        one per such user, and every user restarts at a new start subframe K as
        after a commit.
    * - ``hresetn``
-     - HREADYOUT is 0. A read in progress is lost, and a posted write not yet
-       executed is discarded. A core answer to a lost read is dropped, so it
-       never answers a later read. Core contexts and registers are kept.
-     - HREADYOUT stays 0 until the bridge leaves reset, two or three
-       ``hclk`` edges after the rise. The bridge then gives one two-cycle
-       ERROR response, which answers no transfer. An access presented from
-       the first cycle after the rise is held by HREADYOUT low, taken at the
-       end of that ERROR response and served normally. A master that sees
-       this ERROR with no transfer of its own in the data phase must ignore
-       it.
+     - HREADYOUT and HRESP are defined from the third rising ``hclk`` edge
+       after the fall, and from then on HREADYOUT is 1 and HRESP is OKAY.
+       ``hclk`` must therefore run while ``hresetn`` is low. A read in
+       progress is lost, and a posted write not yet executed is discarded. A core answer to a lost
+       read is dropped, so it never answers a later read. Core contexts and
+       registers are kept.
+     - The bridge leaves its own reset at the second rising ``hclk`` edge
+       after the rise, or at the third when the rise falls too close before
+       an edge for the synchroniser. A NONSEQ or SEQ transfer whose address
+       phase is taken at or before that edge gets the two-cycle ERROR
+       response and has no effect, so you must retry an access that you
+       start in the first cycle after the rise. The bridge's view of the core
+       reset starts again with the bridge, so an access to any register but
+       ID taken at the next two edges also gets ERROR. ID is served from the
+       first edge after the bridge leaves its reset, and every register from
+       the third.
 
 A reset of one domain leaves the crossings safe: each FIFO side that sees the
 far reset blocks its pushes or pops and clears its own pointer, and no flop is

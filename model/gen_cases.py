@@ -970,18 +970,41 @@ new frame. Contexts are kept.
 
 def case_reset_hclk(lanes):
     case = Case("reset_hclk", """
-hclk reset alone in mid-traffic. Two users run. At frame chip 4000, while
-their first subframe is being processed, hresetn is pulsed for 20 hclk cycles.
-The access in the first cycle after the release (USER_CODE of user 1) is taken
-at the end of the bridge's two-cycle ERROR response and served normally. Later
+hclk reset alone in mid-traffic. Two users run. From frame chip 4000, while
+their first subframe is being processed, hresetn is pulsed three times for 20
+hclk cycles, 400 chips apart. The bridge leaves its own reset two hclk edges
+after each release, and a transfer presented before then gets the two-cycle
+ERROR response and has no effect. After the first reset a read of USER_CODE of
+user 1 in the first cycle gets ERROR, its retry returns the kept code, and ID
+reads its reset value. After the second a write of USER_THR of user 1 in the
+first cycle gets ERROR and leaves the register as it was, and its retry takes
+effect. After the third the testbench reads that register back in the first
+cycle after the bridge has left its reset, which is served normally. Later
 reads return the kept contexts, and every result is unaffected.
 """, lanes, gap=1, chips=0, pre_roll=768, sigma=1.0, seed=20)
     case.probe = True
     reset_traffic(case)
     chip = case.index_of_fc(4000)
     base = D.USER_BASE + D.USER_STRIDE * 1
-    case.action(OP_RESET, chip, 0, (20 << 16) | DOMAIN_HCLK)
+    pulse = (20 << 16) | DOMAIN_HCLK
+
+    # Read in the bridge's reset window, then retry
+    case.action(OP_RESET, chip, 0, pulse)
+    case.action(OP_READ_ERROR, chip, base)
     case.action(OP_READ, chip, base, case.contexts[1].code)
+    case.action(OP_READ, chip, REG_ID, id_value(lanes))
+
+    # Write in the window, which must leave the shadow register unchanged
+    chip += 400
+    case.action(OP_RESET, chip, 0, pulse)
+    case.action(OP_WRITE_ERROR, chip, base + 0x08, 0x7777)
+    case.action(OP_READ, chip, base + 0x08, "thr")
+    case.action(OP_WRITE, chip, base + 0x08, 0x7777)
+    case.action(OP_READ, chip, base + 0x08, 0x7777)
+
+    # Leave the first cycles to the testbench's own read-back
+    chip += 400
+    case.action(OP_RESET, chip, 0, pulse)
     case.action(OP_READ, chip + 64, base + 0x10, (1 << 31) | case.contexts[1].offsets[0])
     case.action(OP_READ, chip + 64, REG_CTRL, 1)
     case.last_ready = case.pre_roll + 701 + T.SUBFRAME_CHIPS + T.READY_GUARD
@@ -1059,6 +1082,83 @@ pulses lie off the slot boundaries, so SLOT_ERRORS reads 3.
     return case
 
 
+def case_frames4_long(lanes):
+    case = Case("frames4_long", """
+The users of frames4 over four frames and a subframe. Frame chip 0 lands on
+buffer index 0, 7680, 5120 and 2560 in turn, which is every phase of the
+writer's four-frame sequence after a core reset, and the first subframe of the
+fifth frame starts at index 0 again. Every subframe's res_base is listed and
+read back. User 1's odd path-0 offset puts its subframes on odd buffer indices
+in every phase. The run is too long for the sign-off bench and runs beside it.
+""", lanes, gap=1, chips=0, pre_roll=768, sigma=1.0, seed=25)
+    case.add_user(0, 0x3A5C11, 3, [300, 361], amp=0.7)
+    case.add_user(1, 0x000001, 4, [19521, 19580], amp=0.7)
+    case.last_ready = case.pre_roll + 4 * T.FRAME_CHIPS + 361 + T.SUBFRAME_CHIPS + T.READY_GUARD
+    case.program(0, [0, 1])
+    end_reads(case)
+
+    def finish(det):
+        # Find where the model's writer put each frame's chip 0
+        phases = []
+        for k in range(5):
+            position = det.accepted.index(case.index_of_fc(0, k))
+            phases.append(det.accepted_bi[position])
+        if phases != [0, 7680, 5120, 2560, 0]:
+            raise SystemExit(f"gen_cases: frames4_long: frames start at buffer indices {phases}")
+        # Check that both users complete subframes in the frame at 2560
+        for u in (0, 1):
+            if not any(r.user == u and not r.error and r.t_last > case.index_of_fc(0, 3)
+                       for r in det.results):
+                raise SystemExit(f"gen_cases: frames4_long: user {u} has no result in the frame at 2560")
+        case.notes.append("frame chip 0 at buffer index " + ", ".join(str(p) for p in phases))
+    case.finish = finish
+    return case
+
+
+def case_aligned(lanes):
+    users = 4 * lanes
+    offsets = [700, 781, 866, 955]
+    case = Case("aligned", f"""
+Full aligned load: 4 x LANES users on one frame offset, at the nominal chip gap
+of 16. Every user has four paths at the same offsets ({", ".join(str(o) for o in offsets)},
+spread over 255 chips, two of them odd) and eight pilots, so every slot
+brings 16 jobs per lane that share one deadline key. Equal keys are served by
+user, then path, so the results come one after another over the slot instead
+of together at its end, and the last jobs start just inside the 1,800-chip
+limit. JOB_DROPS must read 0. Users 4 and 9 send no E-DPCCH. The stream runs
+until 256 chips after the writer has overwritten the subframes' first chip, so
+every result must be taken before that chip is overwritten. The testbench reads
+the subframes back one after another in the order of the results. The
+Dhole-EDPCCH interface specification (Read window) expects eleven such reads
+to fit, and the twelfth user's subframe to be overwritten before its turn.
+""", lanes, gap=16, chips=0, pre_roll=256, sigma=0.5, seed=26)
+    case.probe = True
+    level = 0.4 * math.sqrt(16 / users)
+    for u in range(users):
+        dtx = ("all",) if u in (4, 9) else ()
+        case.add_user(u, int(case.rng.integers(1 << 24)), 8, offsets, amp=level, dtx=dtx)
+    if users > 16:
+        case.allow_decode_differs = True
+    case.program(0, range(users))
+    case.last_ready = case.pre_roll + max(offsets) + T.SUBFRAME_CHIPS + T.READY_GUARD
+    # Run the stream on until the subframes' first chip is overwritten, so that
+    # the read window closes inside the run.
+    case.min_chips = case.pre_roll + offsets[0] + T.BUFFER_CHIPS + 256
+    end_reads(case)
+
+    def finish(det):
+        jobs = [j for j in det.jobs if not j.dropped]
+        late = [j for j in jobs if j.est_drop]
+        if late:
+            raise SystemExit(f"gen_cases: aligned: the schedule estimate drops {len(late)} jobs")
+        waits = [j.est_start - j.t_ready for j in jobs]
+        done = sorted(r.t_done for r in det.results)
+        case.notes.append(f"largest estimated start delay {max(waits):.0f} chips, results spread "
+                          f"over {done[-1] - done[0]:.0f} chips")
+    case.finish = finish
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "frames4": case_frames4,
@@ -1072,6 +1172,8 @@ CASES = {
     "reset_hclk": case_reset_hclk,
     "collisions": case_collisions,
     "subframes": case_subframes,
+    "frames4_long": case_frames4_long,
+    "aligned": case_aligned,
 }
 
 

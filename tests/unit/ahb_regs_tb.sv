@@ -178,26 +178,80 @@ module ahb_regs_tb;
     end
   end
 
-  // Bus protocol rules
-  always @(posedge hclk) begin
-    if (ahb_reset_n === 1'b0 && ahb_hreadyout !== 1'b0) begin
-      fail("HREADYOUT high while the bridge is in reset");
+  // Follow the bus phases and the transfers that meet the bridge in its own reset
+  logic data_phase = 1'b0;
+  logic window_phase = 1'b0;
+  logic judged = 1'b0;
+
+  always @(posedge hclk or negedge hresetn_pin) begin
+    if (!hresetn_pin) begin
+      data_phase <= 1'b0;
+      window_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase <= ahb_hsel && ahb_htrans[1];
+      window_phase <= ahb_hsel && ahb_htrans[1] && !ahb_reset_n;
     end
-    if (hresetn_pin === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+  end
+
+  // Count the rising edges since hresetn fell
+  // The response in reset is defined from the third edge on, once both reset-window registers are known.
+  int reset_edges = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn_pin !== 1'b0) begin
+      reset_edges <= 0;
+    end else if (reset_edges < 3) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  // Judge the responses after the first reset
+  always @(posedge hclk) begin
+    if (!hresetn_pin) begin
+      judged <= 1'b1;
+    end
+    if (judged && hresetn_pin === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp})) begin
       fail("unknown response");
     end
   end
 
-  // One transfer with its address phase alone on the bus
-  task automatic transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
-                          input logic [31:0] wdata, output bit error, output logic [31:0] rdata,
-                          output int waits);
+  // Bus protocol rules
+  assert property (@(posedge hclk) reset_edges >= 2 && !hresetn_pin |-> ahb_hreadyout && !ahb_hresp)
+    else fail("response other than a ready OKAY while hresetn is low");
+
+  assert property (@(posedge hclk) judged && hresetn_pin && !data_phase |-> ahb_hreadyout)
+    else fail("HREADYOUT low with no transfer in its data phase");
+
+  assert property (@(posedge hclk) judged && hresetn_pin && ahb_hresp && !ahb_hreadyout
+                   |=> !hresetn_pin || (ahb_hresp && ahb_hreadyout))
+    else fail("ERROR response not completed in its second cycle");
+
+  assert property (@(posedge hclk) judged && hresetn_pin && ahb_hresp && ahb_hreadyout
+                   |-> $past(hresetn_pin && ahb_hresp && !ahb_hreadyout))
+    else fail("ERROR response without its first cycle");
+
+  assert property (@(posedge hclk) judged && hresetn_pin && ahb_hresp |-> data_phase)
+    else fail("ERROR outside the data phase of a NONSEQ or SEQ transfer");
+
+  // A transfer taken while the bridge is in reset is refused and reaches no command
+  assert property (@(posedge hclk) hresetn_pin && window_phase && ahb_hreadyout |-> ahb_hresp)
+    else fail("transfer taken while the bridge was in reset did not get ERROR");
+
+  assert property (@(posedge hclk) window_phase |-> !cmd_wr_valid)
+    else fail("transfer taken while the bridge was in reset issued a command");
+
+  // One transfer with its address phase alone on the bus, from the next edge or at once
+  task automatic transfer_from(input bit at_once, input logic [1:0] trans, input bit write,
+                               input logic [11:0] addr, input logic [2:0] size, input logic [31:0] wdata,
+                               output bit error, output logic [31:0] rdata, output int waits);
     bit first_error;
     bit early_error;
-    @(posedge hclk);
-    #1;
+    if (!at_once) begin
+      @(posedge hclk);
+      #1;
+    end
     ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
+    ahb_htrans = trans;
     ahb_haddr = addr;
     ahb_hwrite = write;
     ahb_hsize = size;
@@ -233,6 +287,12 @@ module ahb_regs_tb;
     if (early_error) begin
       fail($sformatf("ERROR at %03h lasted more than two cycles", addr));
     end
+  endtask
+
+  task automatic transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                          input logic [31:0] wdata, output bit error, output logic [31:0] rdata,
+                          output int waits);
+    transfer_from(1'b0, 2'b10, write, addr, size, wdata, error, rdata, waits);
   endtask
 
   task automatic expect_okay(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -300,6 +360,61 @@ module ahb_regs_tb;
     $display("burst of %0d writes took %0d wait cycles", count, waits);
   endtask
 
+  // Count the edges from the release of hresetn to that of the bridge
+  int release_edges = -1;
+
+  always @(posedge hclk) begin
+    if (!hresetn_pin) begin
+      release_edges <= 0;
+    end else if (release_edges >= 0 && ahb_reset_n !== 1'b1) begin
+      release_edges <= release_edges + 1;
+    end else if (release_edges >= 0) begin
+      if (release_edges < 2 || release_edges > 3) begin
+        fail($sformatf("bridge left its reset %0d edges after hresetn rose, expected 2 or 3", release_edges));
+      end
+      release_edges <= -1;
+    end
+  end
+
+  // Pulse hresetn, then take one address phase at the given rising edge after the release
+  // The release falls on a falling edge, so the bridge leaves its reset at the second edge and sees the
+  // core out of reset two edges later. Edge 1 is driven in the half cycle after the release.
+  task automatic reset_then_access(input int address_edge, input logic [1:0] trans, input bit write,
+                                   input logic [11:0] addr, input logic [31:0] wdata,
+                                   input bit refused, input logic [31:0] expected);
+    bit error;
+    logic [31:0] rdata;
+    int waits;
+    @(negedge hclk);
+    hresetn_pin = 1'b0;
+    repeat (5) @(negedge hclk);
+    hresetn_pin = 1'b1;
+    if (address_edge == 1) begin
+      #1;
+      transfer_from(1'b1, trans, write, addr, 3'b010, wdata, error, rdata, waits);
+    end else begin
+      repeat (address_edge - 2) @(posedge hclk);
+      transfer_from(1'b0, trans, write, addr, 3'b010, wdata, error, rdata, waits);
+    end
+    checks++;
+    if (refused && !error) begin
+      fail($sformatf("%s %03h at edge %0d after the bridge reset: OKAY, expected ERROR", write ? "write" : "read",
+                     addr, address_edge));
+    end else if (refused && waits != 1) begin
+      fail($sformatf("%s %03h at edge %0d: ERROR after %0d wait cycles, expected 1", write ? "write" : "read",
+                     addr, address_edge, waits));
+    end else if (!refused && error) begin
+      fail($sformatf("%s %03h at edge %0d after the bridge reset: ERROR, expected OKAY", write ? "write" : "read",
+                     addr, address_edge));
+    end else if (!refused && !write && rdata !== expected) begin
+      fail($sformatf("read %03h at edge %0d after the bridge reset: %08h, expected %08h", addr, address_edge, rdata,
+                     expected));
+    end else if (!refused && (write || addr == 12'h000) && waits != 0) begin
+      fail($sformatf("%s %03h at edge %0d after the bridge reset: %0d wait cycles, expected none",
+                     write ? "write" : "read", addr, address_edge, waits));
+    end
+  endtask
+
   logic [31:0] rdata;
   bit error;
   int waits;
@@ -308,23 +423,17 @@ module ahb_regs_tb;
     $display("ahb_regs_tb: start");
     #100;
     core_pin_n = 1'b1;
-    #200;
-    hresetn_pin = 1'b1;
+    #190;
 
-    // Bridge comes out of reset with one ERROR response
-    @(posedge hclk);
-    while (ahb_reset_n !== 1'b1) @(posedge hclk);
-    @(posedge hclk);
-    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1) begin
-      fail("no first ERROR cycle after the bridge reset");
-    end
-    @(posedge hclk);
-    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
-      fail("no second ERROR cycle after the bridge reset");
-    end
-    @(posedge hclk);
-    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-      fail("bridge not idle after its reset response");
+    // Refuse a read in the first cycle after power-on, then serve it
+    $display("first access after power-on");
+    @(negedge hclk);
+    hresetn_pin = 1'b1;
+    transfer(1'b0, 12'h000, 3'b010, '0, error, rdata, waits);
+    checks++;
+    if (!error || waits != 1) begin
+      fail($sformatf("ID read in the first cycle after power-on: error %0d after %0d wait cycles, expected ERROR after 1",
+                     error, waits));
     end
 
     // ID and plain accesses
@@ -437,47 +546,43 @@ module ahb_regs_tb;
     expect_okay(1'b0, 12'h41C, '0, 32'h7777_0002, 40);
     answer_delay = 12;
     fork
-      begin
-        transfer(1'b0, 12'h418, 3'b010, '0, error, rdata, waits);
-      end
+      transfer(1'b0, 12'h418, 3'b010, '0, error, rdata, waits);
       begin
         do @(posedge core_clk); while (!(cmd_rd_valid && cmd_rd_ready && !cmd_rd_data[42]));
         #5;
         hresetn_pin = 1'b0;
         #300;
+        @(negedge hclk);
         hresetn_pin = 1'b1;
       end
-    join_any
-    disable fork;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    while (ahb_reset_n !== 1'b1) @(posedge hclk);
-    // Access in the first cycle after the reset ends: the address phase meets the second ERROR cycle
-    @(posedge hclk);
-    #1;
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = 12'h41C;
-    ahb_hwrite = 1'b0;
-    do @(posedge hclk); while (ahb_hready !== 1'b1);
+    join
+
+    // Retry a read refused in the first cycle after the release
+    transfer(1'b0, 12'h41C, 3'b010, '0, error, rdata, waits);
     checks++;
-    if (ahb_hresp !== 1'b1) begin
-      fail("no ERROR response after the bridge reset");
+    if (!error || waits != 1) begin
+      fail($sformatf("read in the first cycle after the bridge reset: error %0d after %0d wait cycles, expected ERROR after 1",
+                     error, waits));
     end
-    #1;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    waits = 0;
-    do begin
-      @(posedge hclk);
-      waits++;
-    end while (ahb_hready !== 1'b1 && waits < 200);
-    checks++;
-    if (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h7777_0002) begin
-      fail($sformatf("first read after the bridge reset gave %08h resp %0d", ahb_hrdata, ahb_hresp));
-    end
+    expect_okay(1'b0, 12'h41C, '0, 32'h7777_0002, 40);
     expect_okay(1'b0, 12'h418, '0, 32'h7777_0001, 40);
     answer_delay = 0;
+
+    // Refuse every transfer up to the bridge's release, then core registers until it sees the core running
+    $display("bridge reset window");
+    expect_okay(1'b1, 12'h408, 32'h0000_1111, '0, 0);
+    expect_okay(1'b0, 12'h408, '0, 32'h0000_1111, 40);
+    reset_then_access(1, 2'b10, 1'b0, 12'h000, '0, 1'b1, '0);
+    reset_then_access(2, 2'b10, 1'b1, 12'h408, 32'h0000_2222, 1'b1, '0);
+    reset_then_access(2, 2'b11, 1'b1, 12'h408, 32'h0000_2222, 1'b1, '0);
+    reset_then_access(2, 2'b11, 1'b0, 12'h000, '0, 1'b1, '0);
+    reset_then_access(3, 2'b10, 1'b0, 12'h000, '0, 1'b0, ID_VALUE);
+    reset_then_access(3, 2'b10, 1'b0, 12'h408, '0, 1'b1, '0);
+    reset_then_access(4, 2'b11, 1'b1, 12'h408, 32'h0000_2222, 1'b1, '0);
+    reset_then_access(4, 2'b10, 1'b0, 12'h000, '0, 1'b0, ID_VALUE);
+    reset_then_access(5, 2'b10, 1'b0, 12'h408, '0, 1'b0, 32'h0000_1111);
+    reset_then_access(5, 2'b10, 1'b1, 12'h408, 32'h0000_3333, 1'b0, '0);
+    expect_okay(1'b0, 12'h408, '0, 32'h0000_3333, 40);
 
     // Random traffic with both resets far away
     $display("random traffic");

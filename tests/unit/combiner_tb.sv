@@ -300,6 +300,15 @@ module combiner_tb;
     if (rst_n && result_drop) drops_seen++;
   end
 
+  // The decoder takes beats 0 to 2 only. The check runs at the falling edge, ahead of the
+  // decoder's own assertion at the rising edge.
+  always @(negedge clk) begin
+    if (rst_n && dec_valid && dec_beat == 2'd3) begin
+      errors++;
+      $display("MISMATCH beat 3 sent to the decoder for user %0d", dec_user);
+    end
+  end
+
   // result monitor at the result port
   int drop_budget = 0;
   always @(posedge clk) begin
@@ -438,7 +447,7 @@ module combiner_tb;
     $display("combiner_tb: words for a user without an open subframe are discarded");
     lane_jobs[0].push_back(code_job(13, 0, 10'h3c3, 500, 0));
     lane_jobs[1].push_back(code_job(13, 1, 10'h3c3, 500, 0));
-    lane_jobs[2].push_back(code_job(20, 1, 10'h3c3, 500, 0));
+    lane_jobs[2].push_back(code_job(14, 1, 10'h3c3, 500, 0));
     wait_lanes();
     word[13] = 10'h0aa;
     open_subframe(13, 3, 2, 777, word[13]);

@@ -53,7 +53,9 @@ module fht_dec_tb;
   int      worst_cycles = 0;
   int      mutate = 0;
   int      sent = 0;
+  int      beat3_sent = 0;
   int      max_cycles = 160;
+  int      beat3_assert = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -125,10 +127,46 @@ module fht_dec_tb;
     end
   endtask
 
+  // Present a beat 3 while the decoder is idle and check that the store keeps its soft bits
+  // The decoder's assertion stops the run on beat 3, so it is held off for this beat unless
+  // the run sets out to see it fire.
+  task automatic send_beat3(input logic [79:0] beat_bits);
+    logic [7:0] kept [30];
+    while (!dec_ready) step();
+    for (int j = 0; j < 30; j++) kept[j] = dut.soft_bit[j];
+    if (beat3_assert == 0) $assertoff(0, dut);
+    dec_valid = 1'b1;
+    dec_beat = 2'd3;
+    dec_soft = beat_bits;
+    dec_user = 5'd31;
+    dec_subframe = 3'd7;
+    dec_base = 14'h3fff;
+    dec_thr = 16'hffff;
+    dec_error = 1'b1;
+    dec_nsum = 24'hffffff;
+    step();
+    dec_valid = 1'b0;
+    dec_soft = 'x;
+    step();
+    if (beat3_assert == 0) $asserton(0, dut);
+    if (!dec_ready) begin
+      errors++;
+      $display("MISMATCH beat 3 started a decode");
+    end
+    for (int j = 0; j < 30; j++) begin
+      if (dut.soft_bit[j] !== kept[j]) begin
+        errors++;
+        $display("MISMATCH beat 3 changed stored soft bit %0d to %0d, was %0d", j, $signed(dut.soft_bit[j]),
+                 $signed(kept[j]));
+      end
+    end
+    beat3_sent++;
+  endtask
+
   // hand one user to the decoder in three beats
   task automatic send(input logic signed [7:0] soft_bits [30], input logic [15:0] thr, input logic [23:0] nsum,
                       input logic [4:0] user, input logic error, input logic use_given = 1'b0,
-                      input result_t given = '{default: 0});
+                      input result_t given = '{default: 0}, input int beat3_after = -1);
     result_t r;
     r = reference(soft_bits, thr, nsum);
     if (use_given) begin
@@ -159,6 +197,15 @@ module fht_dec_tb;
       dec_error = error;
       dec_nsum = nsum;
       step();
+      // leave the cycles of a beat 3 out of the decode time
+      if (beat == beat3_after) begin
+        logic [79:0] other;
+        int paused;
+        for (int k = 0; k < 10; k++) other[8 * k +: 8] = ~soft_bits[10 * beat + k];
+        paused = cycle;
+        send_beat3(other);
+        start_cycle[$] += cycle - paused;
+      end
     end
     dec_valid = 1'b0;
     dec_soft = 'x;
@@ -213,10 +260,19 @@ module fht_dec_tb;
   initial begin
     void'($value$plusargs("mutate=%d", mutate));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("beat3_assert=%d", beat3_assert));
     void'($urandom(seed));
     repeat (3) step();
     rst_n = 1'b1;
     step();
+
+    // With the assertion on, beat 3 must stop the run at the decoder
+    if (beat3_assert != 0) begin
+      $display("fht_dec_tb: beat 3 with the decoder's assertion on");
+      send_beat3({10{8'h5a}});
+      $display("MISMATCH beat 3 reached the decoder and no assertion fired");
+      $fatal(1, "fht_dec_tb FAILED");
+    end
 
     if (!$value$plusargs("vectors=%s", vector_file)) vector_file = "tests/cases/unit/fht_dec/vectors.hex";
     $readmemh(vector_file, vectors);
@@ -290,6 +346,22 @@ module fht_dec_tb;
     send(soft_bits, 16'd1, 24'd1, 5'd7, 1'b0);
     send(soft_bits, 16'd0, 24'hffffff, 5'd7, 1'b0);
 
+    $display("fht_dec_tb: beat 3 alone and inside a decode");
+    send_beat3({10{8'h81}});
+    count = results;
+    repeat (200) step();
+    if (results != count || expected_queue.size() != 0) begin
+      errors++;
+      $display("MISMATCH beat 3 alone gave a result");
+    end
+    for (int trial = 0; trial < 12; trial++) begin
+      code = encode(10'($urandom));
+      for (int i = 0; i < 30; i++) soft_bits[i] = (code[i] ? -8'sd40 : 8'sd40) + 8'($urandom_range(0, 20)) - 8'sd10;
+      if (trial % 3 == 2) send_beat3({10{8'($urandom)}});
+      send(soft_bits, 16'($urandom_range(0, 3000)), 24'($urandom_range(0, 20000)), 5'(trial), 1'b0, 1'b0,
+           '{default: 0}, trial % 2);
+    end
+
     $display("fht_dec_tb: random soft bits and thresholds");
     for (int trial = 0; trial < 400; trial++) begin
       int amplitude;
@@ -314,7 +386,7 @@ module fht_dec_tb;
       errors++;
       $display("MISMATCH %0d results missing", expected_queue.size());
     end
-    $display("fht_dec_tb: %0d results checked, %0d mismatches", results, errors);
+    $display("fht_dec_tb: %0d results checked, beat 3 presented %0d times, %0d mismatches", results, beat3_sent, errors);
     $display("FIGURE fht_cycles_per_user %0d", worst_cycles);
     if (worst_cycles > max_cycles) begin
       errors++;

@@ -57,7 +57,7 @@ run() {
   shift 2
   "$work/obj_$top/V$top" +verilator+rand+reset+2 "$@" >"$work/$name.log" 2>&1
   local status=$?
-  grep -E "^(fht_dec_tb|combiner_tb|FIGURE)" "$work/$name.log"
+  grep -E "^(fht_dec_tb|combiner_tb|res_queue_tb|FIGURE)" "$work/$name.log"
   if [ "$status" -eq 0 ] && grep -q "^$top PASSED" "$work/$name.log"; then
     record "$name" 0
   else
@@ -95,6 +95,105 @@ build combiner_tb rtl/combiner.sv rtl/fht_dec.sv rtl/res_queue.sv tests/unit/com
 run combiner combiner_tb +verilator+seed+1
 run combiner_seed2 combiner_tb +verilator+seed+2
 negative combiner_negative combiner_tb +mutate=1
+
+build res_queue_tb rtl/res_queue.sv tests/unit/res_queue_tb.sv
+for seed in 1 2 3; do
+  run "res_queue_seed$seed" res_queue_tb "+seed=$seed"
+done
+
+# run a bench that must fail with the named message
+expect_fail() {
+  local name=$1
+  local binary=$2
+  local top=$3
+  local message=$4
+  shift 4
+  "$work/obj_$binary/V$top" "$@" >"$work/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && ! grep -q "^$top PASSED" "$work/$name.log" && grep -q "$message" "$work/$name.log"; then
+    note "$name passed: the bench reported '$message'"
+    passed=$((passed + 1))
+  else
+    note "$name FAILED: no '$message' in a failing run"
+    tail -n 20 "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# build a bench on a copy of one module with one edit, which must change the copy
+build_broken() {
+  local name=$1
+  local top=$2
+  local module=$3
+  local edit=$4
+  shift 4
+  mkdir -p "$work/broken_$name"
+  sed -e "$edit" "rtl/$module.sv" >"$work/broken_$name/$module.sv"
+  if cmp -s "rtl/$module.sv" "$work/broken_$name/$module.sv"; then
+    note "$name FAILED: the edit of rtl/$module.sv did not apply"
+    failed=$((failed + 1))
+    return 1
+  fi
+  local sources=()
+  for file in "$@"; do
+    if [ "$file" = "rtl/$module.sv" ]; then
+      sources+=("$work/broken_$name/$module.sv")
+    else
+      sources+=("$file")
+    fi
+  done
+  verilator --binary --timing -j "$jobs" --assert -Wno-fatal -Wno-TIMESCALEMOD -CFLAGS -O0 \
+    -Mdir "$work/obj_$name" --top-module "$top" "$tables" "${sources[@]}" >"$work/build_$name.log" 2>&1
+  record "build_$name" $?
+}
+
+# expect the decoder's assertion to stop a run that presents beat 3
+expect_fail fht_dec_beat3_assert fht_dec_tb fht_dec_tb "Assertion failed in fht_dec_tb.dut" +beat3_assert=1
+
+# break the decoder so that beat 3 lands on soft bits 0 to 7, as a wrapped index would
+if build_broken fht_dec_beat3_store fht_dec_tb fht_dec \
+  "s/ \&\& (dec_beat != 2'd3)) begin/) begin/; s/soft_bit\[10 \* int'(dec_beat) + k\] <=/soft_bit[(10 * int'(dec_beat) + k) % 32] <=/" \
+  rtl/fht_dec.sv tests/unit/fht_dec_tb.sv; then
+  expect_fail fht_dec_beat3_store_negative fht_dec_beat3_store fht_dec_tb "MISMATCH beat 3 changed stored soft bit" "+vectors=$vectors"
+fi
+
+# break the decoder so that beat 3 starts a decode
+if build_broken fht_dec_beat3_start fht_dec_tb fht_dec \
+  "s/if (dec_valid \&\& (dec_beat == 2'd2)) begin/if (dec_valid \&\& dec_beat[1]) begin/" \
+  rtl/fht_dec.sv tests/unit/fht_dec_tb.sv; then
+  expect_fail fht_dec_beat3_start_negative fht_dec_beat3_start fht_dec_tb "MISMATCH beat 3 started a decode" "+vectors=$vectors"
+fi
+
+# break the combiner so that it sends a fourth beat
+if build_broken combiner_beat3 combiner_tb combiner \
+  "s/read_active <= (read_beat != 2'd2);/read_active <= (read_beat != 2'd3);/" \
+  rtl/combiner.sv rtl/fht_dec.sv rtl/res_queue.sv tests/unit/combiner_tb.sv; then
+  expect_fail combiner_beat3_negative combiner_beat3 combiner_tb "MISMATCH beat 3 sent to the decoder"
+fi
+
+# drop the mark of the move cycle from the result queue
+if build_broken res_queue_move res_queue_tb res_queue "s/ | 34'(head_expiring)//" \
+  rtl/res_queue.sv tests/unit/res_queue_tb.sv; then
+  expect_fail res_queue_move_negative res_queue_move res_queue_tb "MISMATCH overwrite at the move"
+fi
+
+# drop the age check at enqueue from the result queue
+if build_broken res_queue_age res_queue_tb res_queue "s/(age < 14'(WRAP_AGE)) || //" \
+  rtl/res_queue.sv tests/unit/res_queue_tb.sv; then
+  expect_fail res_queue_age_negative res_queue_age res_queue_tb "MISMATCH age at enqueue"
+fi
+
+# let a new result replace the waiting one in the result queue
+if build_broken res_queue_replace res_queue_tb res_queue "s/assign output_free = !res_valid || pop;/assign output_free = 1'b1;/" \
+  rtl/res_queue.sv tests/unit/res_queue_tb.sv; then
+  expect_fail res_queue_replace_negative res_queue_replace res_queue_tb "the result changed while it waited"
+fi
+
+# never flag a dropped result
+if build_broken res_queue_drop res_queue_tb res_queue "s/result_drop <= rq_valid \&\& !push;/result_drop <= 1'b0;/" \
+  rtl/res_queue.sv tests/unit/res_queue_tb.sv; then
+  expect_fail res_queue_drop_negative res_queue_drop res_queue_tb "results dropped, expected"
+fi
 
 note "$passed passed, $failed failed, logs in $work"
 if [ "$failed" -ne 0 ]; then

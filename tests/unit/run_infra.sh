@@ -105,6 +105,44 @@ PY
   if build_bench fault_ahb ahb_regs_tb tests/unit/ahb_regs_tb.sv "$faults/ahb_regs.sv" rtl/cdc_fifo.sv rtl/sync_2ff.sv rtl/rst_sync.sv; then
     run_bench "fault_ahb@seed1" fail ahb_regs_tb
   fi
+
+  # Bridge faults around its own reset: HREADYOUT low in reset, a transfer in the window answered OKAY, an
+  # ERROR cut to one cycle or missing its first cycle, a bridge that takes the window's transfer because
+  # neither its own reset nor the core reset holds it, HRESP high in reset from the third edge, and a
+  # bridge that leaves its reset one edge early
+  python3 - "$faults" <<'PY'
+import sys
+bridge = open("rtl/ahb_regs.sv").read()
+sync = open("rtl/rst_sync.sv").read()
+edits = {
+    "reset_low": (bridge, "      state <= IDLE;\n      hreadyout_q <= 1'b1;", "      state <= IDLE;\n      hreadyout_q <= 1'b0;"),
+    "window": (bridge, "error_first <= transfer && !rst_n;", "error_first <= 1'b0;"),
+    "one_cycle": (bridge, "assign ahb_hresp = hresp_q || error_first || error_second;", "assign ahb_hresp = hresp_q || error_first;"),
+    "no_first": (bridge, "assign ahb_hreadyout = hreadyout_q && !error_first;", "assign ahb_hreadyout = hreadyout_q;"),
+    "unreset": (bridge.replace(" || (!is_id && core_reset);", ";").replace(
+                    "    end else if (core_reset) begin\n      hold_valid <= 1'b0;", "    end else if (1'b0) begin\n      hold_valid <= 1'b0;"),
+                "  always_ff @(posedge hclk or negedge rst_n) begin\n    if (!rst_n) begin\n      state <= IDLE;",
+                "  always_ff @(posedge hclk) begin\n    if (1'b0) begin\n      state <= IDLE;"),
+    "reset_resp": (bridge.replace("  logic        error_second;\n",
+                                  "  logic        error_second;\n  logic        reset_one;\n  logic        reset_two;\n").replace(
+                       "    error_second <= error_first;\n",
+                       "    error_second <= error_first;\n    reset_one <= !rst_n;\n    reset_two <= reset_one && !rst_n;\n"),
+                   "assign ahb_hresp = hresp_q || error_first || error_second;",
+                   "assign ahb_hresp = hresp_q || error_first || error_second || (!rst_n && reset_two);"),
+    "early": (sync, "assign rst_out_n = test_mode ? rst_in_n : sync;", "assign rst_out_n = test_mode ? rst_in_n : meta;"),
+}
+for name, (text, old, new) in edits.items():
+    assert text.count(old) == 1, name
+    open(f"{sys.argv[1]}/bridge_{name}.sv", "w").write(text.replace(old, new))
+PY
+  for fault in reset_low window one_cycle no_first unreset reset_resp; do
+    if build_bench "fault_ahb_$fault" ahb_regs_tb tests/unit/ahb_regs_tb.sv "$faults/bridge_$fault.sv" rtl/cdc_fifo.sv rtl/sync_2ff.sv rtl/rst_sync.sv; then
+      run_bench "fault_ahb_$fault@seed1" fail ahb_regs_tb
+    fi
+  done
+  if build_bench fault_ahb_early ahb_regs_tb tests/unit/ahb_regs_tb.sv rtl/ahb_regs.sv rtl/cdc_fifo.sv rtl/sync_2ff.sv "$faults/bridge_early.sv"; then
+    run_bench "fault_ahb_early@seed1" fail ahb_regs_tb
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then
