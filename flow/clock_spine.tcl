@@ -60,9 +60,9 @@ proc move_pins {group net} {
 }
 
 # Hang a set of sink pins on a net through branches, clusters and leaves
-# Leaf buffers take up to 20 sinks within 100 um, cluster buffers up to 8 leaves within
-# 300 um and branch buffers up to 4 clusters within 450 um, so every sink sits exactly
-# three buffers below the net. The branches stand side by side from the given place,
+# Leaf inverters take up to 20 sinks within 100 um, cluster inverters up to 8 leaves
+# within 300 um and branch buffers up to 4 clusters within 450 um, so every sink sits
+# exactly three cells below the net. The branches stand side by side from the given place,
 # step microns apart, so that the net that feeds them carries almost no wire.
 proc hang_sinks {prefix iterms x y trunk step {branch_master sky130_fd_sc_hd__clkbuf_16}} {
     set level [lmap iterm $iterms { list $iterm {*}[pin_place $iterm] }]
@@ -77,7 +77,7 @@ proc hang_sinks {prefix iterms x y trunk step {branch_master sky130_fd_sc_hd__cl
             } else {
                 lassign [centroid $group] place_x place_y
             }
-            set master [expr {$kind eq "branch" ? $branch_master : "sky130_fd_sc_hd__clkbuf_16"}]
+            set master [dict get [dict create leaf sky130_fd_sc_hd__clkinv_8 cluster sky130_fd_sc_hd__clkinv_16 branch $branch_master] $kind]
             move_pins $group [clock_buffer $name $master $place_x $place_y $trunk]
             lappend ::tree_buffers($kind) [$::block findInst $name]
             lappend next [list [[$::block findInst $name] findITerm A] $place_x $place_y]
@@ -284,16 +284,17 @@ foreach iterm $gates { set tree_member([$iterm getInst]) 1 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the roots of the inner channels
-# Their nodes stand close to the mux, so their registers come about half a nanosecond
-# before those of the outer channels. Delay cells in front of such a root, up to three,
-# take up most of that, and the sizing below the rest.
+# Delay the roots of the inner channels and the early gates
+# The inner nodes stand close to the mux, so their registers come about half a
+# nanosecond before those of the outer channels, and a gate with few distant registers
+# is early too. Delay cells in front of such a root or node, up to three, take up most of
+# that, and the sizing below the rest.
 set arrival [dict create]
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
     dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-foreach inst $tree_buffers(root) {
+foreach inst [concat $tree_buffers(root) $tree_buffers(node)] {
     for {set count 0} {$count < 3} {incr count} {
         if {$count > 0} {
             set arrival [dict create]

@@ -8,7 +8,25 @@ set stage cts
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
+unset_dont_touch [get_nets {clk_core clk_cpri hclk test_clk}]
 estimate_parasitics -placement
+
+# Set the local muxes at the middle of their registers
+# The placer pulls them toward the test clock pin, which lengthens their own trees.
+set block [ord::get_db_block]
+foreach mux {u_clk_mux_cpri.u_cell u_clk_mux_hclk.u_cell} {
+    set inst [$block findInst $mux]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+detailed_placement
 
 # Buffer the long clock inputs
 # A clock port that lies far from its mux gets a buffer halfway, or the slew at the mux
@@ -29,16 +47,13 @@ foreach {port mux} {clk_core u_clk_mux_core.u_cell clk_cpri u_clk_mux_cpri.u_cel
     }
 }
 
-# Buffer the test clock on its way to far muxes
+# Buffer the test clock on its way to the muxes
 # In shift every domain takes test_clk, whose pin stands at the middle of the north edge.
-# The near muxes get a strong buffer at the pin, and a far mux a strong buffer halfway,
-# as the functional clocks do.
+# A mux far from it gets a strong buffer halfway, as the functional clocks do, and one
+# strong buffer at the pin then drives the other loads. The core mux beside the pin keeps
+# the bare pin, as clk_core does, so the core tree is no later in shift.
 set test_pin [lindex [[$block findBTerm test_clk] getBPins] 0]
 set from [lindex [$test_pin getBoxes] 0]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -load_pins [get_pins {u_clk_mux_core.u_cell/A1 u_clk_mux_cpri.u_cell/A1}] \
-    -location [list [expr {[$from xMin] / double($dbu)}] [expr {[$from yMin] / double($dbu) - 12.0}]] \
-    -buffer_name test_clk_root
 foreach mux {u_clk_mux_core.u_cell u_clk_mux_cpri.u_cell u_clk_mux_hclk.u_cell} {
     set to [[$block findInst $mux] getBBox]
     set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
@@ -50,6 +65,13 @@ foreach mux {u_clk_mux_core.u_cell u_clk_mux_cpri.u_cell u_clk_mux_hclk.u_cell} 
         puts [format "cts: test_clk runs %.0f um to %s, buffered halfway" $length $mux]
     }
 }
+set test_loads [lmap iterm [[[$block findBTerm test_clk] getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "u_clk_mux_core.u_cell"} continue
+    get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $test_loads \
+    -location [list [expr {[$from xMin] / double($dbu)}] [expr {[$from yMin] / double($dbu) - 12.0}]] \
+    -buffer_name test_clk_root
 
 # Build the local clk_cpri and hclk trees
 # Each starts at its mux. Skew is bounded below the 0.6 ns limit to leave room for
@@ -67,6 +89,29 @@ report_cts -out_file $build/reports/cts_tree.txt
 # The stock tree joins cells in twos and needed 11 to 14 levels and 4.5 ns at ss over
 # the strip, so the core tree is built by script with five levels below the mux.
 source flow/clock_spine.tcl
+
+# Keep every clock cell as built
+# Timing repair sizes every cell for slack and area, and would otherwise resize or
+# remove the tree buffers and the test clock buffers.
+set clock_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        incr clock_cells
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(test_clk_root|test_clk_input|clk_core_input|clk_cpri_input|hclk_input)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        incr clock_cells
+    }
+}
+puts "cts: $clock_cells clock cells kept as built"
 
 # Time the ports against the built trees
 # The port budgets count from the registers' mean clock arrival, which the constraints
@@ -103,9 +148,9 @@ set means [report_insertion "cts shift ss, before legs:" $sinks]
 # Delay the test clock legs
 # The shorter trees get delay cells in front of their muxes until their shift insertion
 # comes within half a cell of the longest tree. This keeps the hold that crossing flops
-# see in shift small. A cell adds about 0.83 ns at ss, so a tree closer than half of that
+# see in shift small. A cell adds about 0.36 ns at ss, so a tree closer than half of that
 # to the longest gets none.
-set leg_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set leg_cell sky130_fd_sc_hd__clkdlybuf4s18_2
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set legs {}
 foreach {domain mux} {core u_clk_mux_core.u_cell cpri u_clk_mux_cpri.u_cell hclk u_clk_mux_hclk.u_cell} {
@@ -113,10 +158,13 @@ foreach {domain mux} {core u_clk_mux_core.u_cell cpri u_clk_mux_cpri.u_cell hclk
     set box [[[ord::get_db_block] findInst $mux] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set step 0.83
+    set step 0.36
     set mean [dict get $means $domain]
     for {set count 0} {$count < 16 && $target - $mean > max(0.5 * $step, 0.1)} {incr count} {
+        [[ord::get_db_block] findInst $mux] setDoNotTouch 0
         insert_buffer -buffer_cell $leg_cell -load_pins $load -location $xy -buffer_name test_clk_leg_$domain
+        [[ord::get_db_block] findInst $mux] setDoNotTouch 1
+        [[sta::sta_to_db_pin $load] getNet] setSigType CLOCK
         lappend legs [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst] getName]
         set before $mean
         set mean [dict get [report_insertion "cts shift ss, leg $count:" [dict create $domain [dict get $sinks $domain]]] $domain]

@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Read the parasitics
 # A sign-off run leaves its own extraction for each corner, which the ECO then times
@@ -19,7 +18,7 @@ set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 proc read_parasitics {} {
     if {$::parasitics eq ""} {
-        extract_parasitics -for_timing
+        rc_extract $::build/parasitics/eco
         return
     }
     foreach {corner name} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
@@ -76,7 +75,7 @@ proc repair_round {label repairs} {
     puts "$label: [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells added, $changed nets to route again"
     route_in_detail $label
     puts "$label antennas: [check_antennas -report_file $::build/reports/${label}_antennas.rpt]"
-    extract_parasitics -for_timing
+    rc_extract $::build/parasitics/$label
 }
 
 # Count the violations of a router report

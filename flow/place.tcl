@@ -11,11 +11,15 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
 
 # Global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The placer's own timing repairs stay virtual, because the repair after placement buffers
+# the same nets with fewer cells (85,535 placed instances against 90,173 on the R12 netlist).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
 
 source flow/scan_stitch.tcl
 
 # Repair slew, load and setup, then legalise
+# The clock inputs stay bare, because the tree stage buffers them as clocks.
+set_dont_touch [get_nets {clk_core clk_cpri hclk test_clk}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

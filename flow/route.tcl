@@ -12,12 +12,6 @@ set report_dir $build/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
 
-# Take wire values from the kit's extraction rules
-# The maximum corner of the rules is used for every timing corner, which is pessimistic
-# for setup at ss and optimistic for hold at ff by a few percent of the wire delay.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set_extraction_rules_file $rules
-
 # Route globally
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -48,7 +42,7 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # Time the extracted layout
-extract_parasitics -for_timing
+rc_extract $build/parasitics/route
 set stage route
 source flow/timing.tcl
 report_insertion "route func ss:" $sinks

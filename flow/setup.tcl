@@ -64,3 +64,7 @@ set_dont_use {
 
 # Set wire parasitics for estimates
 source $platform/setRC.tcl
+
+# Set wire and via values of every corner from the kit's extraction rules
+source flow/rc.tcl
+rc_set_estimates
