@@ -46,13 +46,13 @@ First review
        no base, so the demodulator read the wrong chips three frames in four.
      - ``res_base`` on every result. Word addresses of 5,120 and above return
        zero.
-     - Partial. ``frames4`` runs two frames and a subframe at a chip gap of
-       1, with frame chip 0 at buffer indices 0 and 7,680 and subframe starts
-       on every multiple of 2,560, and checks ``res_base`` and a full
-       read-back of every subframe. Frame chip 0 at 5,120 and 2,560 is not
-       run, because four frames (about 157,000 ``clk_core`` cycles by the
-       case generator's count) do not fit the testbench's time budget. ``collisions`` reads words 5,120 and
-       above
+     - ``frames4`` runs two frames and a subframe at a chip gap of 1, with
+       frame chip 0 at buffer indices 0 and 7,680 and subframe starts on
+       every multiple of 2,560, and checks ``res_base`` and a full read-back
+       of every subframe. ``frames4_long``, which runs beside the sign-off
+       bench, takes the same users over four frames and a subframe, so that
+       frame chip 0 also lands at 5,120 and 2,560, with the same checks.
+       ``collisions`` reads words 5,120 and above
    * - DR-3
      - high
      - A job could start a full slot after ready and finish after the
@@ -190,10 +190,14 @@ Second review
        the demodulator can read them.
      - Equal deadlines go by user, then path. The interface states how many
        subframe reads fit and when users must share the port.
-     - Partial. Unit bench ``sched`` (equal keys by user, then path).
-       ``workload`` reads back every result's subframe in the order of the
-       results, with the path-0 offsets spread over 256 to 1,280 chips. No run
-       puts all users on one frame offset
+     - ``aligned``, which runs beside the sign-off bench: twelve users on one
+       frame offset with four paths over 255 chips and eight pilots at the
+       nominal chip gap. No job is dropped, every result is taken before its
+       first chip is overwritten, and at least eleven subframes are read back
+       one after another, as the interface expects. Unit bench ``sched``
+       (equal keys by user, then path). ``workload`` reads back every
+       result's subframe with the path-0 offsets spread over 256 to 1,280
+       chips
    * - SR-5
      - high
      - After a cpri reset the per-user slot counters no longer matched the
@@ -239,12 +243,18 @@ state of each.
        response that answers no transfer. A master that shares ``hresetn``, or
        that was idle, sees ERROR where the AHB-Lite protocol expects a
        zero-wait OKAY.
-     - None. An access presented from the first cycle after the release is
-       held and served normally, and the interface and integration notes tell
-       the master to ignore that ERROR.
-     - ``reset_hclk`` (read in the first cycle after the release). Unit bench
-       ``ahb_regs``
-     - Open, accepted
+     - HREADYOUT is 1 and HRESP OKAY in reset. A NONSEQ or SEQ transfer taken
+       while the bridge is still in its own reset gets the two-cycle ERROR
+       response and has no effect, and no ERROR answers no transfer. The
+       interface states the edges after the release from which ID and the
+       core registers are served.
+     - ``reset_hclk`` (a read and a write in the first cycle after the
+       release, each retried, and an ID read in the first cycle after the
+       bridge leaves its reset) and the testbench's AHB response assertions in
+       every run. Unit bench ``ahb_regs`` (accesses at each of the first five
+       edges after the release)
+     - Fixed after freeze. Reason: review of the bridge against AHB-Lite,
+       case LF-2
    * - LF-3
      - medium
      - A reset pulse shorter than one period of a far clock can be missed by
@@ -278,10 +288,13 @@ state of each.
        at once, because a valid result is at least 7,488 chips old.
        ``overload`` now runs at a chip gap of 8, where the start limit bounds
        the result time.
-     - ``backpressure`` and ``overload``. No case enqueues a result after its
-       first chip is overwritten, so the mark at enqueue has no top-level run
-       of its own
-     - Fixed, partly covered
+     - ``backpressure`` and ``overload``. Unit bench ``res_queue`` (results
+       enqueued at ages 7,167, 7,168 and 0, across the buffer wrap, with the
+       chip at ``res_base`` written in the enqueue cycle, into the output
+       register and behind other results, and random traffic near the wrap
+       age). No top-level case enqueues a result after its first chip is
+       overwritten
+     - Fixed
    * - LF-6
      - low
      - The kit's SRAM simulation model prints one line per macro access (about
@@ -314,9 +327,11 @@ state of each.
        written to the entry being left, so the result is offered without
        ``res_error``.
      - The result queue ORs that cycle's mark into the result it loads.
-     - None. Found by reading the result queue's RTL; no run makes the two
+     - Unit bench ``res_queue`` (the next result's chip written in the cycle
+       in which that result moves to the output register, with and without a
+       new result arriving in the same cycle). No top-level run makes the two
        events meet in one cycle
-     - Fixed in the RTL, not covered by a run
+     - Fixed
    * - LF-9
      - high
      - The combiner scaled each accumulator by a plain shift, without the
@@ -386,7 +401,129 @@ state of each.
        store. Synthesis and the equivalence proof drop such a write, while the
        sign-off register comparison wraps it onto entries 0 to 7, so 64
        registers differ there.
-     - Write the store only for beats 0 to 2. Not made, because it changes the
-       frozen RTL and needs a new layout.
-     - Sign-off rtl check (run R11)
+     - The store is written for beats 0 to 2 only, and a property checks that
+       no beat above 2 reaches the decoder. Made after the RTL freeze (commit
+       8a57eb7), for the sign-off rtl check of run R11.
+     - Sign-off rtl check, unit bench ``fht_dec`` (beat 3 presented)
+     - Fixed after freeze
+   * - LF-16
+     - medium
+     - A review of every signal-indexed access found three reads past the end
+       of an array in normal traffic (the combiner's row read on noise words,
+       the scheduler's context walk and its round scan past the last user) and
+       one write kept in range only by the length of the data pass
+       (``soft_value[soft_count]``). Synthesis may give any value where the
+       RTL gives X, so the register comparison can differ on them.
+     - Each access is kept in range, and ten properties check the guarantees
+       that come from other modules. Made after the RTL freeze (commit
+       8a57eb7).
+     - The index review (run record R12), its bounded proofs, and the bench
+       with out-of-range monitors
+     - Fixed after freeze
+
+
+Clock-tree change review
+========================
+
+The ``clk_core`` tree was rebuilt after run R11 (the clock section of the
+specification). The changed plan was reviewed against the requirements alone,
+as the first plan was, and the failing cases found are listed here. The last
+column gives the state of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 24 21 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - TR-1
+     - high
+     - At the tree stage the insertion at ss was already 3.872 ns on the
+       platform's wire estimate, over the 3.5 ns target, and extraction and
+       the late derate can only add to it. Balancing only slows early legs,
+       so nothing shortens the longest one, and test_clk in shift inherits the
+       excess.
+     - Give each stage a delay budget at ss that sums to about 3.1 ns with
+       extraction and derate, and meet it on the longest legs with strong
+       cells and wide wire on the root, node and column nets.
+     - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
+       ss, tt and ff
+     - Open
+   * - TR-2
+     - high
+     - The gated tree leaves the free tree at the mux, so paths from free
+       registers into lane registers share almost no clock path and carry the
+       on-chip variation of about 3 ns on each side as a hold requirement. The
+       gated leg also has one stage more than the free leg.
+     - Tap the gates from the free tree below its shared stages, or let each
+       gate take the place of a branch, so both legs have equal depth and
+       share more of the path.
+     - Sign-off hold at ss, tt and ff with 5% on-chip variation; hold buffers
+       by cause
+     - Open, hold met by repair
+   * - TR-3
+     - high
+     - The three trees in shift are meant to land within the skew target of
+       each other, but the core tree alone is about 3.7 ns below its mux, so
+       either the legs pad the short trees past 3.5 ns or the spread exceeds
+       0.6 ns. Delay cells tuned at ss drift at tt and ff.
+     - Lockup latches where a chain passes between trees, and no leg padding,
+       with the functional paths between trees untimed in shift.
+     - Sign-off timing in shift at ss, tt and ff; scan shift simulation
+     - Open
+   * - TR-4
+     - high
+     - The west and east halves are not alike about the mux (two outer
+       channels west, three east), and the balance comes from smaller cells
+       and delay cells tuned at ss, whose delay scales differently from wire
+       between corners. Legs balanced at ss can differ by about 0.37 ns at ff
+       (estimate of the review).
+     - Build the halves alike and balance each level with like cells and
+       matched loads, and judge the skew at ss, tt and ff together.
+     - ``scripts/clock_tree_check.tcl`` at ss, tt and ff
+     - Open
+   * - TR-5
+     - medium
+     - A moved gate's clock pin sits two stages below the mux, while the
+       register that makes its enable sits at the end of the tree, which
+       shortens the enable's setup budget. In shift, a gate whose enable is
+       low would stop its lane's chains.
+     - The gates are sdlclkp cells whose test enable is ``test_mode``, so
+       every lane clock runs in shift. The enable is timed with propagated
+       clocks in both modes.
+     - Sign-off slack in func and shift, ``scripts/scan_shift.sh``
+     - Covered by design
+   * - TR-6
+     - medium
+     - The outer root nets (about 2 mm), the node nets to three columns, the
+       gate feed that crosses the macro row and the gated node nets are long
+       single nets with no repeater, which can pass the 0.75 ns slew limit at
+       ss once extracted.
+     - A length and load limit for every clock net, with repeaters and wide
+       wire on the longest.
+     - Sign-off electrical check (slew, capacitance) on the routed layout
+     - Open
+   * - TR-7
+     - medium
+     - The SRAM clock pins may lie on faces away from the channel mouths, and
+       the typical-only Liberty makes their load, internal delay and fast-corner
+       hold estimates.
+     - Give the SRAM clock pins leaves of their own and keep a written margin
+       on SRAM timing at ss and ff.
+     - Sign-off slack into and out of the macros, marked as estimates in the
+       integration notes
+     - Open
+   * - TR-8
+     - low
+     - The channel mouths hold the column inverters and branches where the
+       channel's signals fan out, and the plan names no layer or rule for the
+       column nets. The root cells draw their peak current in one place, and
+       electromigration on the clock nets is not checked.
+     - Reserve room at the mouths, name the layers, widen the root and node
+       nets, spread the root cells along the trunk.
+     - Sign-off routing and IR checks; electromigration is not checked
      - Open

@@ -69,6 +69,45 @@ The three functional clocks are asynchronous to each other, and the block
 synchronises every crossing itself. You must not add paths between them outside
 the block.
 
+The table gives the insertion from each clock pin to the block's registers, the
+mean of early and late arrival at each register clock pin with the on-chip
+derates of sign-off applied, SRAM clock pins left out. The figures come from
+``make views`` on run R11 (commit f72cc34), which writes them to
+``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
+``clk_core`` registers spread over 0.84 ns and ``test_clk`` has a mean
+insertion of 4.28 ns, more than the tree targets above, although the clock
+checks of sign-off passed on run R11 (see open items).
+
+.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R11
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_core``
+     - func
+     - 3.16 (2.76 to 3.60)
+     - 1.75 (1.54 to 1.99)
+     - 1.14 (1.01 to 1.28)
+   * - ``clk_cpri``
+     - func
+     - 1.37 (1.36 to 1.37)
+     - 0.75 (0.75 to 0.75)
+     - 0.51 (0.50 to 0.51)
+   * - ``hclk``
+     - func
+     - 2.58 (2.57 to 2.58)
+     - 1.42 (1.42 to 1.43)
+     - 0.95 (0.95 to 0.95)
+   * - ``test_clk``
+     - shift
+     - 4.28 (3.87 to 4.89)
+     - 2.40 (2.17 to 2.81)
+     - 1.57 (1.43 to 1.87)
+
 The sample inputs are timed from the ``clk_cpri`` pin of the block, because the
 front end launches from that clock at the boundary. Keep the front end's launch
 clock equal to the ``clk_cpri`` that you deliver to the block's pin. The
@@ -77,21 +116,132 @@ registers, so the demodulator and the AHB fabric must sit on chip trees of
 ``clk_core`` and ``hclk`` balanced with the block's own insertion.
 
 
+Port budgets
+============
+
+Each budget is the delay of the SDC, in ns, that the block is signed off
+against. For an input, max is the latest arrival after the reference edge and
+min the earliest change. For an output, max is the time that the outside needs
+before the next edge, and a negative min is the time it holds the value after
+the edge. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output
+carries 10 fF.
+
+In the standalone SDC, each budget that counts from the mean clock arrival is
+written with ``-reference_pin`` on the register whose arrival lies nearest the
+mean at all three corners (within 2 ps on run R11). The timer then counts a
+``-max`` delay from that pin's late arrival and a ``-min`` delay from its early
+arrival. If your tools time the block without its netlist, add the reference
+register's late arrival to each ``-max`` input delay and its early arrival to
+each ``-min`` one, and take them off the output delays in the same way. The
+view check writes these arrivals for each mode and corner into
+``check/references_MODE_CORNER.tsv`` of the views folder.
+
+.. list-table:: Functional mode (``edpcch_det_func.sdc``)
+   :header-rows: 1
+   :widths: 40 14 18 14 14
+
+   * - Ports
+     - Clock
+     - Counted from
+     - Input max / min
+     - Output max / min
+   * - ``smp_valid``, ``smp_slot``, ``smp_frame``, ``smp_data``
+     - ``clk_cpri``
+     - clock pin
+     - 7.3 / 0.8
+     -
+   * - ``dmd_rd_valid``, ``dmd_rd_addr``, ``res_ready``
+     - ``clk_core``
+     - mean arrival
+     - 5.9 / 0.5
+     -
+   * - ``dmd_rd_ready``, ``dmd_rd_data_valid``, ``dmd_rd_data``, ``res_*``
+       outputs, ``scan_out[7:0]``
+     - ``clk_core``
+     - mean arrival
+     -
+     - 5.2 / -0.4
+   * - ``scan_out[8]``
+     - ``clk_cpri``
+     - mean arrival
+     -
+     - 5.2 / -0.4
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk``
+     - mean arrival
+     - 9.0 / 1.0
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``scan_out[9]``
+     - ``hclk``
+     - mean arrival
+     -
+     - 9.0 / -1.0 (``scan_out[9]`` 5.2 / -0.4)
+   * - ``core_rst_n``, ``cpri_rst_n``, ``hresetn``
+     - none
+     - port
+     - 10.0 max delay to the synchronisers, no hold
+     -
+
+In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 by
+case analysis, so you must tie or drive them low.
+
+.. list-table:: Scan shift mode (``edpcch_det_shift.sdc``)
+   :header-rows: 1
+   :widths: 40 14 18 14 14
+
+   * - Ports
+     - Clock
+     - Counted from
+     - Input max / min
+     - Output max / min
+   * - ``scan_en``, ``scan_in``, and every functional data input
+     - ``test_clk``
+     - mean arrival
+     - 10.0 / 1.0
+     -
+   * - ``scan_out`` and every functional output
+     - ``test_clk``
+     - mean arrival
+     - 
+     - 10.0 / -1.0
+
+In shift mode ``test_mode`` and the three reset pins are held at 1.
+
+
 Resets
 ======
 
 ``core_rst_n``, ``cpri_rst_n`` and ``hresetn`` are asynchronous and active low.
-You can assert and release them in any order and at any time. Every reset must
-be held low for at least 100 ns. Each is released inside the block through a
-``rst_sync`` in its own domain, and each crossing sees the other domains' resets
-through ``sync_2ff`` synchronisers, so you need no reset synchroniser outside
-the block. In test mode the ``rst_sync`` cells pass their pins straight
-through, and the three reset pins must be held at 1 during shift.
+You can assert and release them in any order and at any time, and each domain
+can be reset alone while the others run. Every reset must be held low for at
+least 100 ns. Each is released inside the block through a ``rst_sync`` in its
+own domain, two or three edges of that domain's clock after the pin rises, and
+each crossing sees the other domains' resets through ``sync_2ff``
+synchronisers, so you need no reset synchroniser outside the block. The
+four-state reset check on the final netlist of run R11 asserted each reset
+alone in mid-run and found every control output known. In test mode the
+``rst_sync`` cells pass their pins straight through, and the three reset pins
+must be held at 1 during shift.
 
-After ``hresetn`` rises, the AHB bridge gives one two-cycle ERROR response that
-answers no transfer. An access that your master presents from the first cycle
-after the rise is held by HREADYOUT low and then served normally. A master that
-shares ``hresetn`` with the block, or that was idle, must ignore that ERROR.
+While ``hresetn`` is low, the AHB bridge drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low from the third rising ``hclk`` edge after the fall. Before
+that edge both are undefined, because the two registers that answer during the
+bridge's reset have no reset of their own and are known only after the second
+edge. ``hclk`` must therefore run for at least two edges while ``hresetn`` is
+low, which a 100 ns reset gives at the nominal ``hclk`` period.
+
+The bridge leaves its own reset two ``hclk`` edges after ``hresetn`` rises. A
+transfer that your master presents before then, such as one in the first cycle
+after the rise, is answered with a two-cycle ERROR response and has no effect,
+so you must retry it. ID answers from the bridge's first cycle after its
+release (address phase at the third edge after the rise). The bridge sees the
+core reset through its own synchroniser, which starts again with the bridge,
+so the other registers answer from the fifth edge after the rise and give ERROR
+before it. Each of these counts grows by one when ``hresetn`` rises too close
+before an ``hclk`` edge for the synchroniser to take it. Note that run R11
+(commit f72cc34) predates this behaviour and instead gives one two-cycle ERROR
+after the rise that answers no transfer.
 
 
 Power
@@ -113,90 +263,288 @@ Test access
 ===========
 
 Scan uses ten chains, one domain each, so no chain crosses between clock trees
-and no lockup latch is needed.
+and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The lengths are those that the scan shift check traced and
+shifted through on the final netlist of run R11 (commit f72cc34).
 
-==============  ==========  ==========================
-Chain           Domain      Length
-==============  ==========  ==========================
-0 to 7          clk_core    2,253 or 2,254 flops
-8               clk_cpri    185 flops
-9               hclk        290 flops
-==============  ==========  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
 
-The lengths are those of the release build of commit 2e74913.
+   * - Chain
+     - Ports
+     - Domain
+     - Flops
+   * - 0 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - clk_core
+     - 2,253 (even i), 2,254 (odd i)
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - clk_cpri
+     - 185
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - hclk
+     - 290
 
-``test_mode`` is static: 0 in functional use and 1 for scan. With it at 1, the
-three clock muxes select ``test_clk``, the clock gates are open, the reset
-synchronisers are bypassed and the macros are deselected whenever ``scan_en``
-is 1. Drive ``test_clk`` at 25 MHz or less. Its legs inside the block are
-delayed so that the three trees' insertions in shift fall within 0.6 ns of each
-other (about 3.0 to 3.2 ns). The chain order follows placement. The block is
-timed in two modes, functional and scan shift, and capture is not a separately
-timed mode.
+The chain order follows placement, so the lengths of the final run can differ
+(**integrator: take them from the final run's scan shift check**).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin
+     - Functional
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``core_rst_n``, ``cpri_rst_n``, ``hresetn``
+     - as needed
+     - 1
+     - 1
+   * - ``test_clk``
+     - unused
+     - 25 MHz or less
+     - 25 MHz or less
+
+``test_mode`` is static. With it at 1, the three clock muxes select
+``test_clk``, the clock gates are open, the reset synchronisers are bypassed and
+the macros are deselected whenever ``scan_en`` is 1. ``scan_en`` is timed as a
+data input against ``test_clk`` in shift mode. The legs of ``test_clk`` inside
+the block are delayed to balance the three trees in shift. The block is timed
+in two modes, functional and scan shift. Capture is not a separately timed
+mode.
 
 
 Views
 =====
 
-The Makefile builds every view from the block's own checkout into the build
-folder. None of them is committed.
+``make views`` builds every view from the final database of ``make final`` into
+``build/views``, and ``make check-views`` reads each one back. Each stage is
+redone only when the content of its inputs changes. The parasitics are taken
+from the sign-off run (``SIGNOFF_OUT``, or ``VIEW_SPEF_DIR`` for another
+folder). None of the views is committed.
 
-=================  =====================================================
-View               Content
-=================  =====================================================
-GDS                final layout, macros and cells merged
-LEF                abstract with pins, obstructions and supply pins
-Liberty            timing model at ss, tt and ff
-Netlist            final Verilog netlist with the scan chains stitched
-SPEF               extracted parasitics at each corner
-SDC                one file per mode, functional and scan shift
-=================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
 
-The SRAM macros have a typical timing view only. Their arcs at ss and ff carry a
-10% derate, so every figure of the Liberty model at ss and ff that passes through
-a macro is an estimate.
+   * - View
+     - File
+     - Content
+     - Read-back check
+   * - GDS
+     - ``edpcch_det.gds``
+     - copy of the final layout, cells and macros merged, pins on the pin and
+       drawing datatypes
+     - checked with the LEF (next row)
+   * - LEF
+     - ``edpcch_det.lef``
+     - outline, every signal pin with its layer and shape as placed, ``VDD``
+       and ``VSS`` on met4 and met5, obstructions over every layer in use
+     - the outline equals the GDS boundary, each signal pin shape is a GDS
+       pin shape of the same layer with the pin's label on it, the supply
+       shapes are metal in the GDS and labelled, every feed point of the
+       sign-off configuration lies on a supply shape of its layer, and met1
+       to met4 are closed over the whole outline
+   * - Liberty
+     - ``edpcch_det_MODE_CORNER.lib``
+     - one cell ``edpcch_det`` for each mode (func, shift) at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95, with setup and hold of every input,
+       clock to output of every output and the insertion of each clock pin
+     - the model is timed in a wrapper against the same port budgets, and
+       each port's setup and hold slack must be within 50 ps of the flat
+       netlist's with the SPEF
+   * - Netlist
+     - ``edpcch_det.v``, ``edpcch_det_pg.v``
+     - for simulation, without fill and tap cells; for LVS, with supply
+       connections and every cell but fill
+     - no fill or tap cell in the first, every instance of the first in the
+       second, every instance of the second on ``VDD`` and ``VSS``, and the
+       ports of both equal to the LEF pins
+   * - SPEF
+     - ``edpcch_det_CORNER.spef``
+     - sign-off extraction of each corner
+     - every net with a load is annotated on the simulation netlist
+   * - SDC
+     - ``edpcch_det_func.sdc``, ``edpcch_det_shift.sdc``
+     - each mode's constraints with reference pins in place of the sign-off
+       helper, and propagated clocks
+     - a fresh timer session on the simulation netlist and SPEF reads it with
+       no warning, and ``check_setup`` finds no unconstrained endpoint, loop or
+       clock fault
+
+Use the func model for functional timing and the shift model for scan shift.
+The shift model has different arcs, since every clock pin but ``test_clk`` is
+idle and every port is timed against ``test_clk``. Each model was written in a
+timer session with only its own corner loaded, from the standalone SDC without
+its ``set_driving_cell`` line, so that no driver is counted into the arcs. The
+models carry the sign-off derates and clock uncertainties. Antenna diodes stay
+in both netlists, because their pin load is in the extraction.
+
+Two kinds of port are left out of the model comparison and listed in its
+report. A reset pin is bounded by a maximum delay that ignores clock latency,
+which a timing model cannot carry, so the model times it as a recovery check
+from the clock pin instead (1.26 ns more slack at ff on run R11). The unread
+inputs ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
+
+The checks ran on the views of run R11 (commit f72cc34) with the results below.
+Each was also run once on a bad input and failed, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Result on run R11
+     - Failed on
+   * - LEF and GDS
+     - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
+       with all 1,106 feed points on them, met1 to met4 closed
+     - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
+       onto its neighbour's place: no GDS label on its LEF shape
+   * - Netlists
+     - PASS: 93,689 instances to simulate (10 SRAMs among them), 159,305 for
+       LVS, all on both supplies
+     - a tap cell added to the simulation netlist: a physical-only cell, and
+       an instance missing from the LVS netlist
+   * - Liberty
+     - PASS at every mode and corner, 406 port slacks each, largest
+       difference 21 ps (``scan_out[9]``, shift at ss)
+     - the ss model given as the ff one: 369 port slacks beyond 50 ps
+   * - SPEF
+     - PASS at every corner: no loaded net unannotated (143 drivers without
+       a load have no wire)
+     - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
+       unannotated
+   * - SDC
+     - PASS for both modes at every corner: no warning, and ``check_setup``
+       clean but for inputs without a delay, which it is not asked for
+       (the resets and ``test_clk`` in functional mode)
+     - a copy with the ``clk_core`` reference pin renamed to one that the
+       netlist lacks: a warning, then the session stopped at the error
+
+
+SRAM timing views
+=================
+
+The SRAM macros have a typical timing view only, which stands in at ss and ff.
+Their own delays carry a derate of 0.90 early and 1.10 late, twice the 5% of
+the cells, and that is the only allowance for the missing corners. Every figure
+at ss or ff that passes through a macro pin is therefore an estimate, the hold
+figures at ff most of all, since a real fast macro answers sooner than its
+typical view.
 
 
 Hold buffers
 ============
 
 Hold buffers must stay under 8% of the standard-cell area, counted on the routed
-database. The expected causes are the 19 sample inputs (about one dlygate4sd3
-each), the AHB outputs (1 ns of hold past the edge), the demodulator and result
-outputs, the paths into and out of the macros, the scan paths, and the
-crossings' synchroniser inputs. The table gives the count of
-``scripts/hold_buffers.tcl`` on the final layout of run R11 (commit f72cc34), with
-1,062,894 um2 of standard-cell area.
+database. A hold buffer is a cell that repair named ``hold<N>``, or a delay cell
+on a signal net. Each buffer goes to the first cause that applies (scan, ports,
+macros, crossings, then by the unit of the registers it delays), and to the mode
+and corner whose hold path through it has the least slack. The table is the
+output of ``make hold-causes`` on the final layout of run R11 (commit f72cc34),
+with 1,062,894 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 26 34 10 14 16
 
    * - Cause
+     - Least hold slack in (cells)
      - Cells
      - Area (um2)
      - Share of cell area
    * - Ports
+     - func ff 170, func tt 28, func ss 4, shift ff 258, shift ss 7
      - 467
      - 4,319.1
      - 0.41%
    * - Macros
+     - func ff 2, shift ff 13
      - 15
-     - 63.8
+     - 63.9
      - 0.01%
    * - Scan
+     - func ff 132, shift ff 490
      - 622
-     - 2,826.5
+     - 2,826.4
      - 0.27%
    * - Crossings
+     - func ff 14, shift ff 151
      - 165
      - 1,237.4
      - 0.12%
-   * - Other (repair on internal paths)
-     - 90
-     - 397.9
-     - 0.04%
+   * - Lane crossbar (``u_lane_xbar``)
+     - func ff 6, shift ff 67
+     - 73
+     - 332.8
+     - 0.03%
+   * - FHT decoder (``u_fht_dec``)
+     - func ff 3, shift ff 3
+     - 6
+     - 23.8
+     - 0.00%
+   * - Demodulator port (``u_dmd_port``)
+     - shift ff 4
+     - 4
+     - 15.0
+     - 0.00%
+   * - Lanes (``u_lane``)
+     - func ff 4
+     - 4
+     - 15.0
+     - 0.00%
+   * - Combiner (``u_combiner``)
+     - func ff 2
+     - 2
+     - 7.5
+     - 0.00%
+   * - Context store (``u_ctx_store``)
+     - shift ff 1
+     - 1
+     - 3.8
+     - 0.00%
    * - Total (limit 8%)
+     -
      - 1,359
      - 8,844.7
      - 0.83%
+
+Most buffers serve shift mode at ff, where every domain runs on ``test_clk`` and
+the crossings become timed same-clock paths. No buffer fell to the reset or
+clock gate classes, which are tried after the four above. The
+corner is that of the worst hold path through each buffer on the final layout,
+which names the corner that needs the buffer most, not the one at which repair
+inserted it.
+
+
+Known limitations and open items
+================================
+
+* The views here are those of run R11 (commit f72cc34). Rebuild them with
+  ``make views check-views`` on the final run, and replace every figure of
+  these notes that names run R11 (**integrator: final run and commit**).
+* At ss the ``clk_core`` registers spread over 0.84 ns and ``test_clk`` has a
+  mean insertion of 4.28 ns, against the tree targets of 0.6 ns and 3.5 ns
+  (**integrator: final run's figures**).
+* The AHB response to a transfer during the bridge's own reset is not in run
+  R11's layout (see resets).
+* The SRAM figures at ss and ff are estimates (see SRAM timing views).
+* The timing models leave out the exceptions that name a ``-through`` or
+  ``-to`` point, the crossings' maximum delays among them, and time the resets
+  as recovery checks. Crossings stay inside the block, so your timing of the
+  ports is unaffected.
+* Capture is not timed as a mode of its own.
+* The static drop (0.89% of 1.6 V at ss on run R11) was computed from the feed
+  points of the sign-off configuration, not from the chip's grid.

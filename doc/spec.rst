@@ -390,22 +390,38 @@ Each functional clock passes a ``clk_mux`` at its root (``u_clk_mux_core``,
 ``test_mode`` is 1. Every tree must keep skew within 0.6 ns and insertion
 delay within 3.5 ns at ss.
 
-The ``clk_core`` tree is a pre-built spine from a root at the north centre. It
-uses ganged clkbuf_16 pairs about every 1.5 mm on wide met3 to the east and
-west, a fishbone branch down each macro channel and leaf clusters hung straight
-on the branches. The macros' clock pins are balanced with the registers that
-drive them and are not placed on an early tree of their own.
+The ``clk_core`` tree is built by script from the mux at the middle of the north
+edge. Every register and SRAM clock pin sits the same number of stages below the
+mux:
 
-=========  ==================
-Segment    Insertion at ss
-=========  ==================
-clk_mux    0.64 ns
-spine      1.30 ns
-branch     0.37 ns
-cluster    0.42 ns
-leaf       0.46 ns
-total      3.19 ns (limit 3.5)
-=========  ==================
+=========  =====================================================================
+Stage      Placement and load
+=========  =====================================================================
+root       five cells beside the mux: four buffers, one for each group of
+           channels (0 and 1, 2 and 3, 4 and 5, 6 to 8), and an inverter for the
+           lane clock gates
+node       an inverter on the met3 trunk in the north band, at the channel of its
+           group nearest the middle
+column     an inverter at the north mouth of each channel; its net runs once down
+           the channel and reaches the branches at both mouths
+branch     a buffer at the channel mouth for up to four clusters within 450 um
+cluster    a buffer at the middle of up to eight leaves within 300 um
+leaf       a buffer at the middle of up to 20 sinks within 100 um
+=========  =====================================================================
+
+The lane registers lie in the south band. Each lane clock gate stands at the
+middle of its registers, below a second inverter beside the three gates, and
+drives a west and an east node buffer, which feed the branches at the south
+mouths. A gated register thus sees the gate in place of the node and column
+stages. The two inner root groups reach their nodes over a short wire, so a
+delay cell stands in front of each. The builder then balances the tree by
+giving early roots, columns, branches and clusters smaller cells, never where
+the edge would pass 0.45 ns at ss. Timing repair and the ECO keep the tree as
+built.
+
+At the clock-tree stage of run R12, on the platform's wire estimate, the
+insertion at ss was 3.872 ns and the register spread 0.507 ns. The figures that
+count are the sign-off extraction's, in the run record.
 
 The ``clk_cpri`` tree is local to the north centre and the ``hclk`` tree to the
 west end. ``clk_cpri`` must stay short, because the sample inputs' hold is
@@ -456,11 +472,18 @@ A reset of one domain alone has this effect:
   Clears the AHB bridge and any command not yet executed. A read in progress is
   lost, and a core answer that arrives while the core side sees the bridge in
   reset is taken and dropped, so it cannot answer a later read. Core contexts
-  and registers are kept. The bridge holds HREADYOUT low through reset and for
-  its two release cycles, then gives one two-cycle ERROR response that answers
-  no transfer. An access presented from the first cycle after ``hresetn`` rises
-  is held by HREADYOUT low, taken at the end of that response and served
-  normally.
+  and registers are kept. While ``hresetn`` is low, the bridge drives
+  HREADYOUT high and HRESP OKAY from the third rising ``hclk`` edge after the
+  fall, so ``hclk`` must run during the reset. A NONSEQ or SEQ transfer whose
+  address phase is taken while the bridge is still in its own reset, which
+  includes the first cycle after ``hresetn`` rises, gets the two-cycle ERROR
+  response and has no effect, and the master retries it. Two registers without
+  a reset (``error_first`` and ``error_second``) make this response, because
+  they must act while the bridge is in reset. They take known values at the
+  first and second rising ``hclk`` edges in reset, since no transfer is
+  presented while ``hresetn`` is low. HREADYOUT and HRESP are the only outputs
+  that pass a gate after their flops (HREADYOUT is the registered ready AND NOT
+  ``error_first``, HRESP the registered response OR either error register).
 
 The interface specification states the first access after each reset ends.
 
