@@ -163,8 +163,8 @@ set root_y [expr {$mux_y - 10.0}]
 # Place the roots and the nodes
 # Each root beside the mux drives one node on the met3 trunk in the north band, and each
 # node drives one column buffer at the north mouth of each of its channels. A node stands
-# at the channel of its group nearest the middle, or at the middle channel of three, so
-# that the long wire is the root's. Roots and
+# halfway between the mux and the far channel of its group, so that the root and node
+# nets share the length and neither edge grows slow. Roots and
 # columns are inverters, a pair on every path, because an inverter drives these nets in
 # about half the time of a buffer of the same size. The roots stay buffers, whose small
 # input keeps the mux fast.
@@ -173,9 +173,10 @@ set column_net [dict create]
 set index 0
 foreach group $node_columns {
     set xs [lmap column $group { lindex $channels $column }]
-    set node_x [lindex [lsort -real -command {apply {{a b} {
-        expr {abs($a - $::die_middle) < abs($b - $::die_middle) ? -1 : 1}
-    }}} [lrange [lsort -real $xs] [expr {[llength $xs] > 2}] end-[expr {[llength $xs] > 2}]]] 0]
+    set far [lindex [lsort -real -command {apply {{a b} {
+        expr {abs($a - $::die_middle) > abs($b - $::die_middle) ? -1 : 1}
+    }}} $xs] 0]
+    set node_x [expr {($far + $die_middle) / 2.0}]
     set side [expr {$node_x < $die_middle ? -1 : 1}]
     set root_net [clock_buffer clk_core_root_$index sky130_fd_sc_hd__clkbuf_16 \
         [expr {$die_middle + $side * (8.0 + 8.0 * ($index % 2))}] $root_y $root]
@@ -194,8 +195,10 @@ foreach group $node_columns {
 hang_columns clk_core [sort_sinks $sinks] $column_net
 
 # Hang each clock gate on a root of its own
-# Each gate is set at the middle of its registers, in the band that holds most of them, below an inverter pair that runs from the mux to the gates, and the gate
-# drives two node buffers, west and east, which reach the branches at the south mouths.
+# Each gate is set at the middle of its registers, in the band that holds most of them,
+# below an inverter pair that runs from the mux to the gates. The gate drives one node
+# buffer beside it for each channel that holds its registers, and the node reaches the
+# branches at that channel's mouths.
 set gate_places [lmap iterm $gates {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
     set xs [lmap load [$gated getITerms] { expr {[$load getInst] eq [$iterm getInst] ? [continue] : [lindex [pin_place $load] 0]} }]
@@ -233,16 +236,13 @@ foreach iterm $gates {
     $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
     set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
     set columns [sort_sinks $loads]
-    set gate_nets [dict create]
-    foreach side {west east} {
-        dict set gate_nets $side [clock_buffer ${name}_node_$side sky130_fd_sc_hd__clkbuf_16 \
-            [expr {$gate_x + ($side eq "west" ? -10.0 : 10.0)}] $gate_y $gated]
-        lappend ::tree_buffers(node) [$block findInst ${name}_node_$side]
-    }
     set gate_columns [dict create]
-    dict for {key group} $columns {
-        set column [lindex $key 0]
-        dict set gate_columns $column [dict get $gate_nets [expr {[lindex $channels $column] < $gate_x ? "west" : "east"}]]
+    set offset 0
+    foreach column [lsort -integer -unique [lmap key [dict keys $columns] { lindex $key 0 }]] {
+        dict set gate_columns $column [clock_buffer ${name}_node_$column sky130_fd_sc_hd__clkbuf_16 \
+            [expr {$gate_x + 8.0 * $offset - 12.0}] [expr {$gate_y + 5.0}] $gated]
+        lappend ::tree_buffers(node) [$block findInst ${name}_node_$column]
+        incr offset
     }
     hang_columns $name $columns $gate_columns
 }
@@ -274,9 +274,8 @@ proc output_slew {inst} {
 
 # Balance the tree level by level
 # A buffer whose latest register comes early against the latest of the tree gets a
-# smaller cell, one size a pass, from the roots down to the clusters. A smaller cell
-# whose edge would pass 0.45 ns is taken back, so the balance never costs slew. Leaves
-# keep their size.
+# smaller cell, one size a pass, from the roots down to the leaves. A smaller cell
+# whose edge would pass 0.45 ns is taken back, so the balance never costs slew.
 foreach kind {root node column branch cluster leaf} {
     foreach inst $tree_buffers($kind) { set tree_member($inst) 1 }
 }
@@ -318,35 +317,62 @@ foreach inst [concat $tree_buffers(root) $tree_buffers(node)] {
 }
 detailed_placement
 
+# Cell sizes a step down and a step up
 set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 \
-    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4]
-foreach {kind margin} {root 0.15 column 0.15 branch 0.15 cluster 0.2} {
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set arrival [dict create]
-        foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-            dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-        set changed 0
-        foreach inst $tree_buffers($kind) {
-            set master [[$inst getMaster] getName]
-            if {![dict exists $smaller $master]} continue
-            set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
-            if {[llength $under] == 0 || $latest - [tcl::mathfunc::max {*}$under] < $margin} continue
-            $inst swapMaster [$db findMaster [dict get $smaller $master]]
-            if {[output_slew $inst] > 0.45} {
-                $inst swapMaster [$db findMaster $master]
-                continue
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 \
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2]
+set larger [dict create]
+dict for {big small} $smaller { dict set larger $small $big }
+set built [dict create]
+foreach kind {root node column branch cluster leaf} {
+    foreach inst $tree_buffers($kind) { dict set built $inst [[$inst getMaster] getName] }
+}
+
+# Size each level against the latest register
+# A cell whose registers lead the latest by more than the margin goes a size down, and
+# one that was made smaller and now lies on the latest registers goes a size back up.
+proc balance_sizes {label estimate} {
+    foreach {kind margin} {root 0.15 node 0.15 column 0.15 branch 0.15 cluster 0.2 leaf 0.2} {
+        for {set pass 0} {$pass < 3} {incr pass} {
+            set arrival [dict create]
+            foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+                dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
             }
-            incr changed
+            set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+            set changed 0
+            foreach inst $::tree_buffers($kind) {
+                set master [[$inst getMaster] getName]
+                set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
+                if {[llength $under] == 0} continue
+                set lead [expr {$latest - [tcl::mathfunc::max {*}$under]}]
+                if {$lead >= $margin && [dict exists $::smaller $master]} {
+                    $inst swapMaster [$::db findMaster [dict get $::smaller $master]]
+                    if {[output_slew $inst] > 0.45} {
+                        $inst swapMaster [$::db findMaster $master]
+                        continue
+                    }
+                    incr changed
+                } elseif {$lead < 0.03 && $master ne [dict get $::built $inst] && [dict exists $::larger $master]} {
+                    $inst swapMaster [$::db findMaster [dict get $::larger $master]]
+                    incr changed
+                }
+            }
+            {*}$estimate
+            puts [format "clock spine: %s %s pass %d, latest %.3f, earliest %.3f, %d resized" \
+                $label $kind $pass $latest [tcl::mathfunc::min {*}[dict values $arrival]] $changed]
+            if {!$changed} break
         }
-        estimate_parasitics -placement
-        puts [format "clock spine: %s pass %d, latest %.3f, earliest %.3f, %d made smaller" \
-            $kind $pass $latest [tcl::mathfunc::min {*}[dict values $arrival]] $changed]
-        if {!$changed} break
     }
 }
+balance_sizes placement {estimate_parasitics -placement}
+
+# Size again on global routes
+# Routed wires came out up to 0.35 ns away from the placement estimate on single nets of
+# the tree, west slower and east faster, so the final sizing reads the global routes.
+global_route
+estimate_parasitics -global_routing
+balance_sizes "global route" {estimate_parasitics -global_routing}
 
 # Keep the tree as built
 # Timing repair sizes every cell for slack and area, which would undo the balance.
