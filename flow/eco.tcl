@@ -75,7 +75,9 @@ proc repair_round {label repairs} {
     puts "$label: [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells added, $changed nets to route again"
     route_in_detail $label
     puts "$label antennas: [check_antennas -report_file $::build/reports/${label}_antennas.rpt]"
-    rc_extract $::build/parasitics/$label
+
+    # Extract even with routing faults left, which the next round or call mends
+    rc_extract $::build/parasitics/$label -allow_connection_faults
 }
 
 # Count the violations of a router report
