@@ -44,6 +44,21 @@ proc net_shapes {} {
     return $shapes
 }
 
+# Extract each corner as sign-off does, even with routing faults left
+# The next round or routing call mends such faults, and the extraction would otherwise
+# refuse the layout (RCX-0577) and stop the ECO before its shift round.
+proc extract_round {folder} {
+    file mkdir $folder
+    rc_set_vias
+    dict for {corner rules} $::rc_rules {
+        set spef $folder/[dict get $::rc_spef_names $corner].spef
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules -allow_connection_faults
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+}
+
 # Repair, legalise the new cells and reroute the nets they touched
 # Cells that stand and keep their size are locked, so that only new and resized cells
 # move. Every net whose pins changed loses its wires and is routed again.
@@ -76,8 +91,7 @@ proc repair_round {label repairs} {
     route_in_detail $label
     puts "$label antennas: [check_antennas -report_file $::build/reports/${label}_antennas.rpt]"
 
-    # Extract even with routing faults left, which the next round or call mends
-    rc_extract $::build/parasitics/$label -allow_connection_faults
+    extract_round $::build/parasitics/$label
 }
 
 # Count the violations of a router report

@@ -82,16 +82,15 @@ proc rc_set_estimates {} {
 
 # Extract each corner with its own rules and give the timer the result
 # Every corner's SPEF is written to the folder, named as the sign-off run names its
-# own, so that the two sets can be compared file by file. Further words go to the
-# extraction command.
-proc rc_extract {folder args} {
+# own, so that the two sets can be compared file by file.
+proc rc_extract {folder} {
     file mkdir $folder
     rc_set_vias
     dict for {corner rules} $::rc_rules {
         set spef $folder/[dict get $::rc_spef_names $corner].spef
         puts "rc: extracting $corner with [file tail $rules]"
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules {*}$args
+        extract_parasitics -ext_model_file $rules
         write_spef $spef
         read_spef -corner $corner $spef
     }
