@@ -400,28 +400,24 @@ Stage      Placement and load
 root       five cells beside the mux: four buffers, one for each group of
            channels (0 and 1, 2 and 3, 4 and 5, 6 to 8), and an inverter for the
            lane clock gates
-node       an inverter on the met3 trunk in the north band, at the channel of its
-           group nearest the middle
+node       an inverter on the met3 trunk in the north band, halfway between the
+           mux and the far channel of its group
 column     an inverter at the north mouth of each channel; its net runs once down
            the channel and reaches the branches at both mouths
 branch     a buffer at the channel mouth for up to four clusters within 450 um
-cluster    a buffer at the middle of up to eight leaves within 300 um
-leaf       a buffer at the middle of up to 20 sinks within 100 um
+cluster    an inverter at the middle of up to eight leaves within 300 um
+leaf       an inverter at the middle of up to 20 sinks within 100 um
 =========  =====================================================================
 
-The lane registers lie in the south band. Each lane clock gate stands at the
-middle of its registers, below a second inverter beside the three gates, and
-drives a west and an east node buffer, which feed the branches at the south
-mouths. A gated register thus sees the gate in place of the node and column
-stages. The two inner root groups reach their nodes over a short wire, so a
-delay cell stands in front of each. The builder then balances the tree by
-giving early roots, columns, branches and clusters smaller cells, never where
-the edge would pass 0.45 ns at ss. Timing repair and the ECO keep the tree as
-built.
-
-At the clock-tree stage of run R12, on the platform's wire estimate, the
-insertion at ss was 3.872 ns and the register spread 0.507 ns. The figures that
-count are the sign-off extraction's, in the run record.
+Each lane clock gate stands at the middle of its registers, in the band that
+holds most of them, below a second inverter beside the three gates. A gate drives
+one node buffer beside it for each channel that holds its registers, and that
+node feeds the branches at the channel's mouths. A gated register thus sees the
+gate and its node in place of the node and column stages. Roots and nodes whose
+registers come early get up to three delay cells in front. The builder then
+balances the tree by cell size, on the placement estimate first and then on global
+routes of the whole design, never where an edge would pass 0.45 ns at ss. Timing
+repair and the ECO keep the tree as built.
 
 The ``clk_cpri`` tree is local to the north centre and the ``hclk`` tree to the
 west end. ``clk_cpri`` must stay short, because the sample inputs' hold is
