@@ -100,8 +100,16 @@ $(BUILD)/5_eco.def: $(BUILD)/eco.stamp
 	ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 	test -s $@
 
+# Routing mended to the end after the ECO
+$(BUILD)/mend.stamp: $(BUILD)/5_eco.def flow/setup.tcl flow/rc.tcl flow/mend.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/5_mend.def: $(BUILD)/mend.stamp
+	$(LAYOUT) flow/mend.tcl 2>&1 | tee $(BUILD)/mend.log
+	test -s $@
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final.stamp: $(BUILD)/5_eco.def flow/setup.tcl flow/rc.tcl flow/finish.tcl FORCE
+$(BUILD)/final.stamp: $(BUILD)/5_mend.def flow/setup.tcl flow/rc.tcl flow/finish.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/6_final.def: $(BUILD)/final.stamp
