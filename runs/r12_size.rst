@@ -235,6 +235,20 @@ The repair after placement buffers most of the same long nets again, so the savi
 instances (5%), for 0.27 ns of setup slack at placement. The flow keeps the placer's repairs
 virtual from commit aef7a8b on. The other recommendations were not tried.
 
+The released layout of R12 (flow of commit ad3cd9f) holds 94,448 placed logic instances, 769
+more than R11, by ``scripts/count_cells.py`` over every stage's DEF:
+
+===================================  ======  ======  =====  ===  ====  ======
+Stage                                Place   CTS     Route  ECO  Mend  Final
+===================================  ======  ======  =====  ===  ====  ======
+Instances added and kept             15,905  11,520  1,313  926  4     94,448
+===================================  ======  ======  =====  ===  ====  ======
+
+The saving at placement went to the tree stage: its setup repair, which found no failing
+path, rebuilt 7,361 buffers and 1,763 cells of logic while it took out 4,850 (the second
+recommendation above, not tried). The tree itself adds 1,865 cells (1,562 on the clk_core
+script, 301 on the gate trees, 2 delay cells), against 1,888 in R11.
+
 What was not checked
 --------------------
 

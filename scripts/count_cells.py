@@ -21,8 +21,10 @@ MACRO = re.compile(r"^sky130_sram_")
 
 # Names that each step gives its new cells
 CAUSES = [
-    ("clk_core tree, script", r"clk_core_(root_(east|west)|node_\d+|\d+_(north|south)_(branch|cluster|leaf)_\d+)"),
-    ("clock-gate trees, script", r"u_lane_cg_\d+_u_cell_(node|(branch|cluster|leaf)_\d+)"),
+    ("clk_core tree, script", r"clk_core_(root_(east|west|gates|\d+)|node_(gates|\d+)|column_\d+|\d+_(north|south)_(branch|cluster|leaf)_\d+)"),
+    ("clk_core tree delay cells, script", r"clk_core_(root|node)_\w+_delay_\d+|u_lane_cg_\d+_u_cell_node_\w+_delay_\d+"),
+    ("clock-gate trees, script", r"u_lane_cg_\d+_u_cell_(node(_\w+)?|(\d+_(north|south)_)?(branch|cluster|leaf)_\d+)"),
+    ("test clock buffers", r"test_clk_(root|input)\d*"),
     ("clock twins, ECO", r"(clk_core_node_\d+|u_lane_cg_\d+_u_cell_branch_\d+)_twin"),
     ("clk_cpri and hclk trees", r"clkbuf_\w+"),
     ("clock input buffers", r"(clk_core|clk_cpri|hclk)_input\d*"),
