@@ -96,7 +96,7 @@ proc trace_net {net} {
             set result [list $domain 0]
             break
         }
-        if {[regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|bufinv)_\d+$} $cell]} {
+        if {[regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|bufinv|clkdlybuf4s\d+)_\d+$} $cell]} {
             lappend walked [list $name 1]
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {__(sdlclkp|dlclkp)_\d+$} $cell]} {
