@@ -72,13 +72,13 @@ the block.
 The table gives the insertion from each clock pin to the block's registers, the
 mean of early and late arrival at each register clock pin with the on-chip
 derates of sign-off applied, SRAM clock pins left out. The figures come from
-``make views`` on run R11 (commit f72cc34), which writes them to
+``make views`` on run R12 (layout of commit ad3cd9f), which writes them to
 ``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
-``clk_core`` registers spread over 0.84 ns and ``test_clk`` has a mean
-insertion of 4.28 ns, more than the tree targets above, although the clock
-checks of sign-off passed on run R11 (see open items).
+``clk_core`` registers spread over 1.14 ns, up to 4.03 ns, and the
+``test_clk`` registers reach 4.07 ns, more than the tree targets above (see
+open items).
 
-.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R11
+.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R12 (layout of commit ad3cd9f)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -89,24 +89,24 @@ checks of sign-off passed on run R11 (see open items).
      - ff_n40C_1v95
    * - ``clk_core``
      - func
-     - 3.16 (2.76 to 3.60)
-     - 1.75 (1.54 to 1.99)
-     - 1.14 (1.01 to 1.28)
+     - 3.48 (2.89 to 4.03)
+     - 1.93 (1.61 to 2.22)
+     - 1.27 (1.07 to 1.44)
    * - ``clk_cpri``
      - func
-     - 1.37 (1.36 to 1.37)
-     - 0.75 (0.75 to 0.75)
-     - 0.51 (0.50 to 0.51)
+     - 1.60 (1.60 to 1.61)
+     - 0.88 (0.87 to 0.88)
+     - 0.58 (0.58 to 0.58)
    * - ``hclk``
      - func
-     - 2.58 (2.57 to 2.58)
-     - 1.42 (1.42 to 1.43)
-     - 0.95 (0.95 to 0.95)
+     - 2.96 (2.90 to 3.00)
+     - 1.65 (1.61 to 1.66)
+     - 1.08 (1.05 to 1.09)
    * - ``test_clk``
      - shift
-     - 4.28 (3.87 to 4.89)
-     - 2.40 (2.17 to 2.81)
-     - 1.57 (1.43 to 1.87)
+     - 3.51 (2.93 to 4.07)
+     - 1.95 (1.63 to 2.24)
+     - 1.28 (1.08 to 1.46)
 
 The sample inputs are timed from the ``clk_cpri`` pin of the block, because the
 front end launches from that clock at the boundary. Keep the front end's launch
@@ -128,13 +128,50 @@ carries 10 fF.
 
 In the standalone SDC, each budget that counts from the mean clock arrival is
 written with ``-reference_pin`` on the register whose arrival lies nearest the
-mean at all three corners (within 2 ps on run R11). The timer then counts a
+mean at all three corners. On run R12 (layout of commit ad3cd9f) every
+reference arrival lies within 4 ps of its clock's mean. The timer then counts a
 ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early
 arrival. If your tools time the block without its netlist, add the reference
 register's late arrival to each ``-max`` input delay and its early arrival to
 each ``-min`` one, and take them off the output delays in the same way. The
 view check writes these arrivals for each mode and corner into
-``check/references_MODE_CORNER.tsv`` of the views folder.
+``check/references_MODE_CORNER.tsv`` of the views folder. The next table gives
+them for run R12 (layout of commit ad3cd9f).
+
+.. list-table:: Reference pin arrivals in ns, late / early, run R12 (layout of commit ad3cd9f)
+   :header-rows: 1
+   :widths: 8 12 38 14 14 14
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - func
+     - ``clk_core``
+     - ``u_combiner.store[13][9][2]$_DFFE_PP_/CLK``
+     - 3.652 / 3.302
+     - 2.032 / 1.838
+     - 1.328 / 1.202
+   * - func
+     - ``clk_cpri``
+     - ``u_smp_fifo.entry[6][13]$_DFFE_PP_/CLK``
+     - 1.681 / 1.519
+     - 0.919 / 0.831
+     - 0.610 / 0.551
+   * - func
+     - ``hclk``
+     - ``u_cmd_fifo.entry[1][16]$_DFFE_PP_/CLK``
+     - 3.109 / 2.812
+     - 1.727 / 1.562
+     - 1.130 / 1.022
+   * - shift
+     - ``test_clk``
+     - ``u_combiner.store[1][4][0]$_DFFE_PP_/CLK``
+     - 3.686 / 3.334
+     - 2.054 / 1.858
+     - 1.341 / 1.213
 
 .. list-table:: Functional mode (``edpcch_det_func.sdc``)
    :header-rows: 1
@@ -219,8 +256,9 @@ least 100 ns. Each is released inside the block through a ``rst_sync`` in its
 own domain, two or three edges of that domain's clock after the pin rises, and
 each crossing sees the other domains' resets through ``sync_2ff``
 synchronisers, so you need no reset synchroniser outside the block. The
-four-state reset check on the final netlist of run R11 asserted each reset
-alone in mid-run and found every control output known. In test mode the
+four-state reset check asserted each reset alone in mid-run on the final
+netlist of run R11 (commit f72cc34) and found every control output known. It
+was not run on run R12 (layout of commit ad3cd9f). In test mode the
 ``rst_sync`` cells pass their pins straight through, and the three reset pins
 must be held at 1 during shift.
 
@@ -264,8 +302,9 @@ Test access
 
 Scan uses ten chains, one domain each, so no chain crosses between clock trees
 and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those that the scan shift check traced and
-shifted through on the final netlist of run R11 (commit f72cc34).
+``scan_out[i]``. The lengths are those of the scan stitch in the placement
+log of run R12 (layout of commit ad3cd9f). The scan shift check, which traces
+and shifts through every chain of the final netlist, was not run on run R12.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +325,9 @@ shifted through on the final netlist of run R11 (commit f72cc34).
    * - 9
      - ``scan_in[9]`` to ``scan_out[9]``
      - hclk
-     - 290
+     - 292
 
-The chain order follows placement, so the lengths of the final run can differ
-(**integrator: take them from the final run's scan shift check**).
+The chain order follows placement, so the lengths can change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -394,42 +432,45 @@ in both netlists, because their pin load is in the extraction.
 Two kinds of port are left out of the model comparison and listed in its
 report. A reset pin is bounded by a maximum delay that ignores clock latency,
 which a timing model cannot carry, so the model times it as a recovery check
-from the clock pin instead (1.26 ns more slack at ff on run R11). The unread
-inputs ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
+from the clock pin instead. On run R12 (layout of commit ad3cd9f) this gives
+the model up to 1.39 ns more slack at ff (``core_rst_n``). The unread inputs
+``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
 
-The checks ran on the views of run R11 (commit f72cc34) with the results below.
-Each was also run once on a bad input and failed, as the last column says.
+The checks ran on the views of run R12 (layout of commit ad3cd9f) with the
+results below. Each check was also seen to fail once on a bad input, made from
+the views of run R11 (commit f72cc34), as the last column says. These bad-input
+runs were not repeated on run R12.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Check
-     - Result on run R11
-     - Failed on
+     - Result on run R12
+     - Failed on (views of run R11)
    * - LEF and GDS
      - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
        with all 1,106 feed points on them, met1 to met4 closed
      - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
        onto its neighbour's place: no GDS label on its LEF shape
    * - Netlists
-     - PASS: 93,689 instances to simulate (10 SRAMs among them), 159,305 for
+     - PASS: 94,458 instances to simulate (10 SRAMs among them), 160,074 for
        LVS, all on both supplies
      - a tap cell added to the simulation netlist: a physical-only cell, and
        an instance missing from the LVS netlist
    * - Liberty
      - PASS at every mode and corner, 406 port slacks each, largest
-       difference 21 ps (``scan_out[9]``, shift at ss)
+       difference 49 ps (``smp_data[6]`` max, shift at ss) against the limit
+       of 50 ps
      - the ss model given as the ff one: 369 port slacks beyond 50 ps
    * - SPEF
-     - PASS at every corner: no loaded net unannotated (143 drivers without
+     - PASS at every corner: no loaded net unannotated (180 drivers without
        a load have no wire)
      - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
        unannotated
    * - SDC
-     - PASS for both modes at every corner: no warning, and ``check_setup``
-       clean but for inputs without a delay, which it is not asked for
-       (the resets and ``test_clk`` in functional mode)
+     - PASS for both modes at every corner: no warning in reading the SDC or
+       in ``check_setup``
      - a copy with the ``clk_core`` reference pin renamed to one that the
        netlist lacks: a warning, then the session stopped at the error
 
@@ -452,9 +493,10 @@ Hold buffers must stay under 8% of the standard-cell area, counted on the routed
 database. A hold buffer is a cell that repair named ``hold<N>``, or a delay cell
 on a signal net. Each buffer goes to the first cause that applies (scan, ports,
 macros, crossings, then by the unit of the registers it delays), and to the mode
-and corner whose hold path through it has the least slack. The table is the
-output of ``make hold-causes`` on the final layout of run R11 (commit f72cc34),
-with 1,062,894 um2 of standard-cell area.
+and corner whose hold path through it has the least slack. A buffer that
+delays registers of two units has a row of its own that names both. The table
+is the output of ``make hold-causes`` on run R12 (layout of commit ad3cd9f),
+with 1,062,496.5 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -466,60 +508,55 @@ with 1,062,894 um2 of standard-cell area.
      - Area (um2)
      - Share of cell area
    * - Ports
-     - func ff 170, func tt 28, func ss 4, shift ff 258, shift ss 7
-     - 467
-     - 4,319.1
-     - 0.41%
+     - func ff 29, func tt 10, shift ff 475
+     - 514
+     - 5,002.3
+     - 0.47%
    * - Macros
-     - func ff 2, shift ff 13
-     - 15
-     - 63.9
-     - 0.01%
-   * - Scan
-     - func ff 132, shift ff 490
-     - 622
-     - 2,826.4
-     - 0.27%
-   * - Crossings
-     - func ff 14, shift ff 151
-     - 165
-     - 1,237.4
-     - 0.12%
-   * - Lane crossbar (``u_lane_xbar``)
-     - func ff 6, shift ff 67
-     - 73
-     - 332.8
-     - 0.03%
-   * - FHT decoder (``u_fht_dec``)
-     - func ff 3, shift ff 3
-     - 6
-     - 23.8
-     - 0.00%
-   * - Demodulator port (``u_dmd_port``)
-     - shift ff 4
-     - 4
-     - 15.0
-     - 0.00%
-   * - Lanes (``u_lane``)
      - func ff 4
      - 4
-     - 15.0
+     - 16.3
      - 0.00%
+   * - Scan
+     - func ff 182, shift ff 63
+     - 245
+     - 1,171.1
+     - 0.11%
+   * - Crossings
+     - shift ff 23
+     - 23
+     - 95.1
+     - 0.01%
+   * - Lanes (``u_lane``)
+     - func ff 43
+     - 43
+     - 161.4
+     - 0.02%
+   * - Lane crossbar (``u_lane_xbar``)
+     - shift ff 19
+     - 19
+     - 75.1
+     - 0.01%
    * - Combiner (``u_combiner``)
      - func ff 2
      - 2
      - 7.5
      - 0.00%
-   * - Context store (``u_ctx_store``)
+   * - Job scheduler (``u_job_sched``)
      - shift ff 1
+     - 1
+     - 5.0
+     - 0.00%
+   * - Job scheduler and lanes (``u_job_sched``, ``u_lane``)
+     - func ff 1
      - 1
      - 3.8
      - 0.00%
    * - Total (limit 8%)
      -
-     - 1,359
-     - 8,844.7
-     - 0.83%
+     - 852
+     - 6,537.5
+     - 0.62%
 
 Most buffers serve shift mode at ff, where every domain runs on ``test_clk`` and
 the crossings become timed same-clock paths. No buffer fell to the reset or
@@ -532,19 +569,32 @@ inserted it.
 Known limitations and open items
 ================================
 
-* The views here are those of run R11 (commit f72cc34). Rebuild them with
-  ``make views check-views`` on the final run, and replace every figure of
-  these notes that names run R11 (**integrator: final run and commit**).
-* At ss the ``clk_core`` registers spread over 0.84 ns and ``test_clk`` has a
-  mean insertion of 4.28 ns, against the tree targets of 0.6 ns and 3.5 ns
-  (**integrator: final run's figures**).
-* The AHB response to a transfer during the bridge's own reset is not in run
-  R11's layout (see resets).
-* The SRAM figures at ss and ff are estimates (see SRAM timing views).
+* The figures of these notes come from run R12 (layout of commit ad3cd9f),
+  with views rebuilt by ``make views check-views hold-causes`` at commit
+  c1fd8bf from the extraction of the run's sign-off. That sign-off run had not
+  finished when these notes were written, and two of its checks had already
+  failed, so the block is not signed off on run R12. The electrical check found
+  45 pins over the 0.75 ns slew limit at ss (worst 1.928 ns at
+  ``u_bank[1].p1_rdata_q[31]$_DFFE_PP_/SCD``) and one cell output over its
+  capacitance limit, and the slack check found one setup endpoint in
+  functional mode at ss that misses by 0.224 ns (``u_combiner.b_acc[6]``).
+* The ``clk_core`` tree misses its targets on run R12 (layout of commit
+  ad3cd9f). The project's clock-tree check with the sign-off extraction at ss
+  gives ``clk_core`` insertions of 3.039 to 4.236 ns, a skew of 1.197 ns. In
+  shift, ``test_clk`` reaches up to 4.275 ns, and the latest insertions of its
+  three trees (core 4.275 ns, cpri 3.545 ns, hclk 3.752 ns) lie 0.730 ns
+  apart. The limits are 0.6 ns of skew and 3.5 ns of insertion. The
+  ``clk_core`` figures include the SRAM clock pins and are estimates for that
+  reason.
+* The AHB response to a transfer during the bridge's own reset is in the
+  layout of run R12 but not in that of run R11 (see resets).
+* The SRAM-related figures at ss and ff are estimates from the typical-only
+  timing view of the macros (see SRAM timing views).
 * The timing models leave out the exceptions that name a ``-through`` or
   ``-to`` point, the crossings' maximum delays among them, and time the resets
   as recovery checks. Crossings stay inside the block, so your timing of the
   ports is unaffected.
 * Capture is not timed as a mode of its own.
-* The static drop (0.89% of 1.6 V at ss on run R11) was computed from the feed
-  points of the sign-off configuration, not from the chip's grid.
+* The static drop on run R12 (layout of commit ad3cd9f) is 0.89% of 1.6 V on
+  ``VDD`` and 0.86% on ``VSS``. It was computed from the feed points of the
+  sign-off configuration, not from the chip's grid.
