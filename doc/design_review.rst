@@ -357,9 +357,11 @@ state of each.
        3.91 ns insertion and 0.603 ns skew at ss against 3.5 and 0.6, because
        the south branches of the crowded channels are slow on extracted
        wires.
-     - None yet. A stronger trunk level or wider trunk wires in those
-       channels are the next step.
-     - ``scripts/clock_tree_check.tcl`` on the final layout
+     - The tree was rebuilt by columns in run R12 (the clock section of the
+       specification and the clock-tree change review below). It met its aim
+       on the placement and global-route estimates but not after routing:
+       4.236 ns insertion and 1.197 ns skew at ss on the sign-off extraction.
+     - ``scripts/clock_tree_check.tcl`` on the final layout (runs R11, R12)
      - Open
    * - LF-12
      - medium
@@ -392,7 +394,9 @@ state of each.
      - The ECO repairs with the test ports free, strengthens the drivers of
        nets over 0.62 ns and splits slow clock nodes.
      - Sign-off electrical check on the final layout (57 pins over in run
-       R10, 30 in run R11, all but five on the lane clock-gate trees)
+       R10, 30 in run R11, all but five on the lane clock-gate trees; 45 in
+       run R12, none on the clock trees, most on slew-repair nets that the
+       mend stage rerouted after the ECO's repair)
      - Open
    * - LF-15
      - low
@@ -452,7 +456,7 @@ column gives the state of each.
        cells and wide wire on the root, node and column nets.
      - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
        ss, tt and ff
-     - Open
+     - Open (run R12: 4.236 ns at ss)
    * - TR-2
      - high
      - The gated tree leaves the free tree at the mux, so paths from free
@@ -474,7 +478,7 @@ column gives the state of each.
      - Lockup latches where a chain passes between trees, and no leg padding,
        with the functional paths between trees untimed in shift.
      - Sign-off timing in shift at ss, tt and ff; scan shift simulation
-     - Open
+     - Open (run R12: shift insertions 0.730 ns apart at ss)
    * - TR-4
      - high
      - The west and east halves are not alike about the mux (two outer
@@ -506,7 +510,9 @@ column gives the state of each.
      - A length and load limit for every clock net, with repeaters and wide
        wire on the longest.
      - Sign-off electrical check (slew, capacitance) on the routed layout
-     - Open
+     - Open (run R12: no clock pin over 0.75 ns, but 11,074 register clock
+       pins over the 150 ps clock-slew limit at tt, behind leaves made as
+       small as clkinv_2 by the balance)
    * - TR-7
      - medium
      - The SRAM clock pins may lie on faces away from the channel mouths, and
