@@ -142,6 +142,17 @@ stage does not give the figure. The records below the table say what each run de
      - 0 (router), 2 npc.2 (deck)
      - 93,679 logic
      - 1.063
+   * - R12 release
+     - ad3cd9f (flow), 47cf486 (sign-off)
+     - 3
+     - GDS, whole sign-off
+     - -0.224 (sign-off)
+     - -0.224
+     - +0.081 (sign-off, shift at ff)
+     - 0
+     - 0 (router, after the mend stage), not judged (deck)
+     - 94,448 logic
+     - 1.062
 
 Records
 =======
@@ -156,3 +167,10 @@ Records
 * ``r9_random_start.rst``: the gate-level miss from random flop states and its bench cause.
 * ``r10_eco.rst``: routing faults and slew misses left by the ECO, and their fixes.
 * ``r11_release.rst``: the whole sign-off run on a clean clone of the release commit.
+* ``r12_index_review.rst``: every signal-indexed access of the RTL, its range and guard, and
+  the four faults fixed after freeze.
+* ``r12_npc.rst``: the master pairs whose abutment breaks npc.2, and the padding.
+* ``r12_correlation.rst``: the flow's extraction against sign-off's, before and after.
+* ``r12_size.rst``: the placed instances by stage and cause, and the placement change.
+* ``r12_release.rst``: the closure pass, its clock-tree attempts, the ECO and mend stages,
+  and the whole sign-off run of the release.
