@@ -77,7 +77,8 @@ $(BUILD)/4_cts.def: $(BUILD)/cts.stamp
 	test -s $@
 
 # Routing and antenna repair
-ROUTE_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/route.tcl flow/timing.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/repair_free.tcl flow/route.tcl \
+	flow/timing.tcl
 
 $(BUILD)/route.stamp: $(BUILD)/4_cts.def constraints/func.sdc constraints/shift.sdc $(ROUTE_SCRIPTS) FORCE
 	$(call stamp)
@@ -90,7 +91,8 @@ $(BUILD)/5_route.def: $(BUILD)/route.stamp
 # ECO_PARASITICS names the parasitics folder of a sign-off run, whose extraction the
 # ECO then times against; left empty, the ECO extracts its own.
 ECO_PARASITICS ?=
-ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/eco.tcl flow/timing.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/repair_free.tcl flow/eco_round.tcl \
+	flow/eco.tcl flow/timing.tcl
 
 $(BUILD)/eco.stamp: $(BUILD)/5_route.def constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS) \
 		$(wildcard $(ECO_PARASITICS)/*.spef) FORCE
@@ -100,8 +102,11 @@ $(BUILD)/5_eco.def: $(BUILD)/eco.stamp
 	ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 	test -s $@
 
-# Routing mended to the end after the ECO
-$(BUILD)/mend.stamp: $(BUILD)/5_eco.def flow/setup.tcl flow/rc.tcl flow/mend.tcl FORCE
+# Routing mended to the end after the ECO, and repair of what the mended nets broke
+MEND_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/repair_free.tcl flow/eco_round.tcl \
+	flow/mend.tcl flow/timing.tcl
+
+$(BUILD)/mend.stamp: $(BUILD)/5_eco.def constraints/func.sdc $(MEND_SCRIPTS) FORCE
 	$(call stamp)
 
 $(BUILD)/5_mend.def: $(BUILD)/mend.stamp

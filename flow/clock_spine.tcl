@@ -329,11 +329,18 @@ foreach kind {root node column branch cluster leaf} {
     foreach inst $tree_buffers($kind) { dict set built $inst [[$inst getMaster] getName] }
 }
 
+# Leaves are not sized, and clusters stop at clkinv_4
+# Sign-off holds register clock pins to 150 ps at tt. Leaves shrunk to clkinv_2 and
+# clkinv_4 gave up to 0.55 ns at ss and 263 ps at tt in run R12, while clkinv_8 leaves of
+# up to 20 sinks gave at most 0.21 ns at ss. So leaves keep their built clkinv_8, and a
+# cluster, whose edge is the leaves' input, gets no smaller than clkinv_4.
+set floor [dict create cluster sky130_fd_sc_hd__clkinv_4]
+
 # Size each level against the latest register
 # A cell whose registers lead the latest by more than the margin goes a size down, and
 # one that was made smaller and now lies on the latest registers goes a size back up.
 proc balance_sizes {label estimate} {
-    foreach {kind margin} {root 0.15 node 0.15 column 0.15 branch 0.15 cluster 0.2 leaf 0.2} {
+    foreach {kind margin} {root 0.15 node 0.15 column 0.15 branch 0.15 cluster 0.2} {
         for {set pass 0} {$pass < 3} {incr pass} {
             set arrival [dict create]
             foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
@@ -346,7 +353,8 @@ proc balance_sizes {label estimate} {
                 set under [lmap pin [sinks_below $inst] { expr {[dict exists $arrival $pin] ? [dict get $arrival $pin] : [continue]} }]
                 if {[llength $under] == 0} continue
                 set lead [expr {$latest - [tcl::mathfunc::max {*}$under]}]
-                if {$lead >= $margin && [dict exists $::smaller $master]} {
+                set at_floor [expr {[dict exists $::floor $kind] && $master eq [dict get $::floor $kind]}]
+                if {$lead >= $margin && [dict exists $::smaller $master] && !$at_floor} {
                     $inst swapMaster [$::db findMaster [dict get $::smaller $master]]
                     if {[output_slew $inst] > 0.45} {
                         $inst swapMaster [$::db findMaster $master]

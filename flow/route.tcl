@@ -11,6 +11,7 @@ set report_dir $build/reports
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
+source flow/repair_free.tcl
 
 # Route globally
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
@@ -19,8 +20,13 @@ set stage groute
 source flow/timing.tcl
 
 # Repair timing on the global routes
+# Repair keeps a margin below the slew and load limits, because the extraction after
+# detailed routing reads heavier than the global routes (147 slew misses at ss after
+# routing in run R12, which the ECO then had to mend in 1,988 rerouted nets). The test
+# ports are left free once, so that scan and test nets get the same repair.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+repair_design_free "test_mode scan_en scan_in*" 0
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
