@@ -361,7 +361,9 @@ state of each.
        specification and the clock-tree change review below). It met its aim
        on the placement and global-route estimates but not after routing:
        4.236 ns insertion and 1.197 ns skew at ss on the sign-off extraction.
-     - ``scripts/clock_tree_check.tcl`` on the final layout (runs R11, R12)
+       Run R13 kept the leaves at clkinv_8 for the clock-pin slew limit:
+       4.149 ns and 1.116 ns at ss, skew 0.592 ns at tt.
+     - ``scripts/clock_tree_check.tcl`` on the final layout (runs R11 to R13)
      - Open
    * - LF-12
      - medium
@@ -396,7 +398,8 @@ state of each.
      - Sign-off electrical check on the final layout (57 pins over in run
        R10, 30 in run R11, all but five on the lane clock-gate trees; 45 in
        run R12, none on the clock trees, most on slew-repair nets that the
-       mend stage rerouted after the ECO's repair)
+       mend stage rerouted after the ECO's repair; 24 in run R13, after the
+       mend stage's own repair, on nets its last routing calls rerouted)
      - Open
    * - LF-15
      - low
@@ -456,7 +459,7 @@ column gives the state of each.
        cells and wide wire on the root, node and column nets.
      - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
        ss, tt and ff
-     - Open (run R12: 4.236 ns at ss)
+     - Open (run R13: 4.149 ns at ss)
    * - TR-2
      - high
      - The gated tree leaves the free tree at the mux, so paths from free
@@ -478,7 +481,7 @@ column gives the state of each.
      - Lockup latches where a chain passes between trees, and no leg padding,
        with the functional paths between trees untimed in shift.
      - Sign-off timing in shift at ss, tt and ff; scan shift simulation
-     - Open (run R12: shift insertions 0.730 ns apart at ss)
+     - Open (run R13: shift insertions 0.652 ns apart at ss)
    * - TR-4
      - high
      - The west and east halves are not alike about the mux (two outer
@@ -510,9 +513,9 @@ column gives the state of each.
      - A length and load limit for every clock net, with repeaters and wide
        wire on the longest.
      - Sign-off electrical check (slew, capacitance) on the routed layout
-     - Open (run R12: no clock pin over 0.75 ns, but 11,074 register clock
-       pins over the 150 ps clock-slew limit at tt, behind leaves made as
-       small as clkinv_2 by the balance)
+     - Open (run R13: no clock pin over 0.75 ns at ss, and no register
+       clock pin over the 150 ps clock-slew limit at tt once the leaves kept
+       clkinv_8; R12 had 11,074 such pins behind clkinv_2 leaves)
    * - TR-7
      - medium
      - The SRAM clock pins may lie on faces away from the channel mouths, and

@@ -72,13 +72,13 @@ the block.
 The table gives the insertion from each clock pin to the block's registers, the
 mean of early and late arrival at each register clock pin with the on-chip
 derates of sign-off applied, SRAM clock pins left out. The figures come from
-``make views`` on run R12 (layout of commit ad3cd9f), which writes them to
+``make views`` on run R13 (layout of commit 1311d84), which writes them to
 ``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
-``clk_core`` registers spread over 1.14 ns, up to 4.03 ns, and the
-``test_clk`` registers reach 4.07 ns, more than the tree targets above (see
+``clk_core`` registers spread over 1.07 ns, up to 3.95 ns, and the
+``test_clk`` registers reach 3.99 ns, more than the tree targets above (see
 open items).
 
-.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R12 (layout of commit ad3cd9f)
+.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R13 (layout of commit 1311d84)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -89,24 +89,24 @@ open items).
      - ff_n40C_1v95
    * - ``clk_core``
      - func
-     - 3.48 (2.89 to 4.03)
-     - 1.93 (1.61 to 2.22)
-     - 1.27 (1.07 to 1.44)
+     - 3.55 (2.89 to 3.95)
+     - 1.97 (1.61 to 2.17)
+     - 1.29 (1.07 to 1.41)
    * - ``clk_cpri``
      - func
-     - 1.60 (1.60 to 1.61)
-     - 0.88 (0.87 to 0.88)
-     - 0.58 (0.58 to 0.58)
+     - 1.58 (1.57 to 1.59)
+     - 0.86 (0.86 to 0.87)
+     - 0.57 (0.57 to 0.58)
    * - ``hclk``
      - func
-     - 2.96 (2.90 to 3.00)
-     - 1.65 (1.61 to 1.66)
-     - 1.08 (1.05 to 1.09)
+     - 2.91 (2.86 to 2.94)
+     - 1.62 (1.58 to 1.63)
+     - 1.06 (1.03 to 1.07)
    * - ``test_clk``
      - shift
-     - 3.51 (2.93 to 4.07)
-     - 1.95 (1.63 to 2.24)
-     - 1.28 (1.08 to 1.46)
+     - 3.59 (2.93 to 3.99)
+     - 1.99 (1.63 to 2.20)
+     - 1.30 (1.08 to 1.42)
 
 The sample inputs are timed from the ``clk_cpri`` pin of the block, because the
 front end launches from that clock at the boundary. Keep the front end's launch
@@ -128,7 +128,7 @@ carries 10 fF.
 
 In the standalone SDC, each budget that counts from the mean clock arrival is
 written with ``-reference_pin`` on the register whose arrival lies nearest the
-mean at all three corners. On run R12 (layout of commit ad3cd9f) every
+mean at all three corners. On run R13 (layout of commit 1311d84) every
 reference arrival lies within 4 ps of its clock's mean. The timer then counts a
 ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early
 arrival. If your tools time the block without its netlist, add the reference
@@ -136,9 +136,9 @@ register's late arrival to each ``-max`` input delay and its early arrival to
 each ``-min`` one, and take them off the output delays in the same way. The
 view check writes these arrivals for each mode and corner into
 ``check/references_MODE_CORNER.tsv`` of the views folder. The next table gives
-them for run R12 (layout of commit ad3cd9f).
+them for run R13 (layout of commit 1311d84).
 
-.. list-table:: Reference pin arrivals in ns, late / early, run R12 (layout of commit ad3cd9f)
+.. list-table:: Reference pin arrivals in ns, late / early, run R13 (layout of commit 1311d84)
    :header-rows: 1
    :widths: 8 12 38 14 14 14
 
@@ -150,28 +150,28 @@ them for run R12 (layout of commit ad3cd9f).
      - ff_n40C_1v95
    * - func
      - ``clk_core``
-     - ``u_combiner.store[13][9][2]$_DFFE_PP_/CLK``
-     - 3.652 / 3.302
-     - 2.032 / 1.838
-     - 1.328 / 1.202
+     - ``u_combiner.store[35][8][13]$_DFFE_PP_/CLK``
+     - 3.732 / 3.375
+     - 2.063 / 1.867
+     - 1.357 / 1.227
    * - func
      - ``clk_cpri``
-     - ``u_smp_fifo.entry[6][13]$_DFFE_PP_/CLK``
-     - 1.681 / 1.519
-     - 0.919 / 0.831
-     - 0.610 / 0.551
+     - ``u_smp_fifo.entry[1][4]$_DFFE_PP_/CLK``
+     - 1.657 / 1.497
+     - 0.904 / 0.817
+     - 0.600 / 0.543
    * - func
      - ``hclk``
-     - ``u_cmd_fifo.entry[1][16]$_DFFE_PP_/CLK``
-     - 3.109 / 2.812
-     - 1.727 / 1.562
-     - 1.130 / 1.022
+     - ``u_ahb_regs.hold_data[16]$_DFFE_PP_/CLK``
+     - 3.059 / 2.766
+     - 1.696 / 1.534
+     - 1.109 / 1.003
    * - shift
      - ``test_clk``
-     - ``u_combiner.store[1][4][0]$_DFFE_PP_/CLK``
-     - 3.686 / 3.334
-     - 2.054 / 1.858
-     - 1.341 / 1.213
+     - ``u_lane_xbar.return_data[87]$_DFFE_PP_/CLK``
+     - 3.767 / 3.407
+     - 2.089 / 1.890
+     - 1.366 / 1.236
 
 .. list-table:: Functional mode (``edpcch_det_func.sdc``)
    :header-rows: 1
@@ -257,8 +257,8 @@ own domain, two or three edges of that domain's clock after the pin rises, and
 each crossing sees the other domains' resets through ``sync_2ff``
 synchronisers, so you need no reset synchroniser outside the block. The
 four-state reset check asserted each reset alone in mid-run on the final
-netlist of run R11 (commit f72cc34) and found every control output known. It
-was not run on run R12 (layout of commit ad3cd9f). In test mode the
+netlist of run R13 (layout of commit 1311d84) and found every control output
+known. In test mode the
 ``rst_sync`` cells pass their pins straight through, and the three reset pins
 must be held at 1 during shift.
 
@@ -290,8 +290,10 @@ grid uses met1 rails, met4 stripes and met5 straps, and you feed it where your
 straps meet the block: met5 at the west and east edges and met4 at the north and
 south edges. No other layer carries supply across the boundary.
 
-The block draws about 120 mW at ss (80 mW in the macros at 8 mW each, about
-40 mW of logic, an estimate until the workload run measures it). Its static drop
+The block draws about 123 mW at ss with the activity of the sustained workload
+(run R13, summed from the sign-off power check's table of instances): 80 mW in
+the logic and 43 mW in the ten SRAMs, whose figure is only what their typical
+Liberty states. Its static drop
 must stay under 3% of 1.6 V on each rail, counted from those edge feeds. That is
 the block's share only. The drop of your grid up to the block's edges adds to
 it, so you must budget it separately.
@@ -303,8 +305,9 @@ Test access
 Scan uses ten chains, one domain each, so no chain crosses between clock trees
 and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The lengths are those of the scan stitch in the placement
-log of run R12 (layout of commit ad3cd9f). The scan shift check, which traces
-and shifts through every chain of the final netlist, was not run on run R12.
+log of run R13 (layout of commit 1311d84). The scan shift check traced every
+chain of that run's final netlist with the same lengths and shifted random
+data through each one with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +435,21 @@ in both netlists, because their pin load is in the extraction.
 Two kinds of port are left out of the model comparison and listed in its
 report. A reset pin is bounded by a maximum delay that ignores clock latency,
 which a timing model cannot carry, so the model times it as a recovery check
-from the clock pin instead. On run R12 (layout of commit ad3cd9f) this gives
-the model up to 1.39 ns more slack at ff (``core_rst_n``). The unread inputs
+from the clock pin instead. On run R13 (layout of commit 1311d84) this gives
+the model up to 1.36 ns more slack at ff (``core_rst_n``). The unread inputs
 ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
 
-The checks ran on the views of run R12 (layout of commit ad3cd9f) with the
+The checks ran on the views of run R13 (layout of commit 1311d84) with the
 results below. Each check was also seen to fail once on a bad input, made from
 the views of run R11 (commit f72cc34), as the last column says. These bad-input
-runs were not repeated on run R12.
+runs were not repeated on run R13.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Check
-     - Result on run R12
+     - Result on run R13
      - Failed on (views of run R11)
    * - LEF and GDS
      - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
@@ -454,17 +457,17 @@ runs were not repeated on run R12.
      - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
        onto its neighbour's place: no GDS label on its LEF shape
    * - Netlists
-     - PASS: 94,458 instances to simulate (10 SRAMs among them), 160,074 for
+     - PASS: 93,866 instances to simulate (10 SRAMs among them), 159,482 for
        LVS, all on both supplies
      - a tap cell added to the simulation netlist: a physical-only cell, and
        an instance missing from the LVS netlist
    * - Liberty
      - PASS at every mode and corner, 406 port slacks each, largest
-       difference 49 ps (``smp_data[6]`` max, shift at ss) against the limit
-       of 50 ps
+       difference 49.5 ps (``smp_data[7]`` max, shift at ss) against the
+       limit of 50 ps
      - the ss model given as the ff one: 369 port slacks beyond 50 ps
    * - SPEF
-     - PASS at every corner: no loaded net unannotated (180 drivers without
+     - PASS at every corner: no loaded net unannotated (153 drivers without
        a load have no wire)
      - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
        unannotated
@@ -495,8 +498,8 @@ on a signal net. Each buffer goes to the first cause that applies (scan, ports,
 macros, crossings, then by the unit of the registers it delays), and to the mode
 and corner whose hold path through it has the least slack. A buffer that
 delays registers of two units has a row of its own that names both. The table
-is the output of ``make hold-causes`` on run R12 (layout of commit ad3cd9f),
-with 1,062,496.5 um2 of standard-cell area.
+is the output of ``make hold-causes`` on run R13 (layout of commit 1311d84),
+with 1,071,392.6 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -508,55 +511,50 @@ with 1,062,496.5 um2 of standard-cell area.
      - Area (um2)
      - Share of cell area
    * - Ports
-     - func ff 29, func tt 10, shift ff 475
-     - 514
-     - 5,002.3
+     - func ff 33, func tt 6, shift ff 498
+     - 537
+     - 5,061.1
      - 0.47%
    * - Macros
-     - func ff 4
-     - 4
-     - 16.3
-     - 0.00%
-   * - Scan
-     - func ff 182, shift ff 63
-     - 245
-     - 1,171.1
-     - 0.11%
-   * - Crossings
-     - shift ff 23
-     - 23
-     - 95.1
-     - 0.01%
-   * - Lanes (``u_lane``)
-     - func ff 43
-     - 43
-     - 161.4
-     - 0.02%
-   * - Lane crossbar (``u_lane_xbar``)
-     - shift ff 19
-     - 19
-     - 75.1
-     - 0.01%
-   * - Combiner (``u_combiner``)
      - func ff 2
      - 2
      - 7.5
      - 0.00%
-   * - Job scheduler (``u_job_sched``)
-     - shift ff 1
-     - 1
-     - 5.0
+   * - Scan
+     - func ff 207, shift ff 84
+     - 291
+     - 1,368.8
+     - 0.13%
+   * - Crossings
+     - shift ff 40
+     - 40
+     - 166.4
+     - 0.02%
+   * - Lanes (``u_lane``)
+     - func ff 74
+     - 74
+     - 284.0
+     - 0.03%
+   * - Lane crossbar (``u_lane_xbar``)
+     - shift ff 10
+     - 10
+     - 40.0
      - 0.00%
-   * - Job scheduler and lanes (``u_job_sched``, ``u_lane``)
+   * - Demodulator port (``u_dmd_port``)
+     - func ff 5
+     - 5
+     - 20.0
+     - 0.00%
+   * - Job scheduler (``u_job_sched``)
      - func ff 1
      - 1
      - 3.8
      - 0.00%
    * - Total (limit 8%)
      -
-     - 852
-     - 6,537.5
-     - 0.62%
+     - 960
+     - 6,951.7
+     - 0.65%
 
 Most buffers serve shift mode at ff, where every domain runs on ``test_clk`` and
 the crossings become timed same-clock paths. No buffer fell to the reset or
@@ -569,25 +567,25 @@ inserted it.
 Known limitations and open items
 ================================
 
-* The figures of these notes come from run R12 (layout of commit ad3cd9f),
-  with views rebuilt by ``make views check-views hold-causes`` at commit
-  c1fd8bf from the extraction of the run's sign-off. That sign-off run had not
-  finished when these notes were written, and two of its checks had already
-  failed, so the block is not signed off on run R12. The electrical check found
-  45 pins over the 0.75 ns slew limit at ss (worst 1.928 ns at
-  ``u_bank[1].p1_rdata_q[31]$_DFFE_PP_/SCD``) and one cell output over its
-  capacitance limit, and the slack check found one setup endpoint in
-  functional mode at ss that misses by 0.224 ns (``u_combiner.b_acc[6]``).
-* The ``clk_core`` tree misses its targets on run R12 (layout of commit
-  ad3cd9f). The project's clock-tree check with the sign-off extraction at ss
-  gives ``clk_core`` insertions of 3.039 to 4.236 ns, a skew of 1.197 ns. In
-  shift, ``test_clk`` reaches up to 4.275 ns, and the latest insertions of its
-  three trees (core 4.275 ns, cpri 3.545 ns, hclk 3.752 ns) lie 0.730 ns
-  apart. The limits are 0.6 ns of skew and 3.5 ns of insertion. The
-  ``clk_core`` figures include the SRAM clock pins and are estimates for that
-  reason.
+* The figures of these notes come from run R13 (layout of commit 1311d84),
+  with views built by ``make views check-views hold-causes`` from the
+  extraction of the run's sign-off. The block is not signed off. The whole
+  sign-off run was stopped by the machine's memory limit before its rtl, lvs,
+  routing and drc checks, and the routing check, run alone on the same layout,
+  failed on 5 shorts at the south-east corner of ``u_bank[2]``'s SRAM (x 2,069
+  to 2,072 um, y 246 to 253 um). The electrical check found 24 pins over the
+  0.75 ns slew limit at ss in both modes (worst 1.127 ns at
+  ``remap156676/C``). Setup and hold pass in both modes at ss, tt and ff.
+* The ``clk_core`` tree misses its targets at ss on run R13. The project's
+  clock-tree check with the sign-off extraction at ss gives ``clk_core``
+  insertions of 3.033 to 4.149 ns, a skew of 1.116 ns. In shift, ``test_clk``
+  reaches up to 4.189 ns, and the latest insertions of its three trees (core
+  4.189 ns, cpri 3.537 ns, hclk 3.704 ns) lie 0.652 ns apart. The limits are
+  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.592 ns) and ff the
+  trees pass. The ``clk_core`` figures include the SRAM clock pins and are
+  estimates for that reason.
 * The AHB response to a transfer during the bridge's own reset is in the
-  layout of run R12 but not in that of run R11 (see resets).
+  layouts of runs R12 and R13 but not in that of run R11 (see resets).
 * The SRAM-related figures at ss and ff are estimates from the typical-only
   timing view of the macros (see SRAM timing views).
 * The timing models leave out the exceptions that name a ``-through`` or
@@ -595,6 +593,6 @@ Known limitations and open items
   as recovery checks. Crossings stay inside the block, so your timing of the
   ports is unaffected.
 * Capture is not timed as a mode of its own.
-* The static drop on run R12 (layout of commit ad3cd9f) is 0.89% of 1.6 V on
-  ``VDD`` and 0.86% on ``VSS``. It was computed from the feed points of the
+* The static drop on run R13 (layout of commit 1311d84) is 0.90% of 1.6 V on
+  ``VDD`` and 0.87% on ``VSS``. It was computed from the feed points of the
   sign-off configuration, not from the chip's grid.
