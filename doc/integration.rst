@@ -573,7 +573,8 @@ Known limitations and open items
   sign-off run was stopped by the machine's memory limit before its rtl, lvs,
   routing and drc checks, and the routing check, run alone on the same layout,
   failed on 5 shorts at the south-east corner of ``u_bank[2]``'s SRAM (x 2,069
-  to 2,072 um, y 246 to 253 um). The electrical check found 24 pins over the
+  to 2,072 um, y 246 to 253 um), which LVS finds too. DRC was not judged on
+  this layout. The electrical check found 24 pins over the
   0.75 ns slew limit at ss in both modes (worst 1.127 ns at
   ``remap156676/C``). Setup and hold pass in both modes at ss, tt and ff.
 * The ``clk_core`` tree misses its targets at ss on run R13. The project's

@@ -153,6 +153,17 @@ stage does not give the figure. The records below the table say what each run de
      - 0 (router, after the mend stage), not judged (deck)
      - 94,448 logic
      - 1.062
+   * - R13 release
+     - 1311d84
+     - 3
+     - GDS, whole sign-off (stopped), rest alone
+     - +0.133 (sign-off)
+     - 0
+     - +0.085 (sign-off, shift at ff)
+     - 0
+     - 5 shorts (sign-off routing and LVS), not judged (deck)
+     - 93,856 logic
+     - 1.071
 
 Records
 =======
@@ -174,3 +185,5 @@ Records
 * ``r12_size.rst``: the placed instances by stage and cause, and the placement change.
 * ``r12_release.rst``: the closure pass, its clock-tree attempts, the ECO and mend stages,
   and the whole sign-off run of the release.
+* ``r13_release.rst``: strong clock leaves, repair margins before routing, the mend stage's
+  repair, and the sign-off run of the release.
