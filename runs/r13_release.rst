@@ -185,9 +185,9 @@ build/signoff/partial``, from 03:59 UTC, with nothing else running):
 
 The shorts are the knot at the south-east corner of ``u_bank[2]``'s SRAM described above;
 the routing check's rule items (11 on met1 to met4) lie in the same spot. Both rows are in
-signoff/pending. The drc check had run about half of the deck's rules (to line 531 of 912)
-after 37 minutes when the session had to end, so DRC was not judged on this layout; the
-run was left running and ends with the session.
+signoff/pending. The drc check had run the deck's rules to line 605 of 912 after 55 minutes, and
+the run was stopped at 05:17 UTC so that the session could end between runs. DRC was not
+judged on this layout.
 
 Own checks
 ----------
