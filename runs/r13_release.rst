@@ -227,6 +227,9 @@ the tt checks now pass in both modes.
 What went unchecked
 -------------------
 
+* DRC of R13's layout: the deck was stopped before its end (see above). Neither R12's nor
+  R13's layout has a DRC verdict; the own npc.2 abutment check was not run on R13.
+
 * The whole sign-off run gave no verdict, for the second run in a row. What limits it is the
   sign-off command's own memory on this machine (31 GB), not the parallel jobs.
 * The 24 slew pins were known from the mend stage's extraction (23 misses) before the
