@@ -228,7 +228,9 @@ What went unchecked
 -------------------
 
 * DRC of R13's layout: the deck was stopped before its end (see above). Neither R12's nor
-  R13's layout has a DRC verdict; the own npc.2 abutment check was not run on R13.
+  R13's layout has a DRC verdict. The own npc.2 abutment check passes on R13's final DEF
+  (``npc: 0 listed abutments``, ``CHECK PASS``, run at 05:20 UTC), which covers that one
+  rule and nothing else.
 
 * The whole sign-off run gave no verdict, for the second run in a row. What limits it is the
   sign-off command's own memory on this machine (31 GB), not the parallel jobs.
