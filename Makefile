@@ -18,7 +18,7 @@ export BUILD
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(FILE_LIST) 2>/dev/null)
 
-.PHONY: synth floorplan place cts route final eco early check-floorplan picture clean FORCE
+.PHONY: synth floorplan place cts route final eco final_eco early check-floorplan picture clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
@@ -26,6 +26,7 @@ place: $(BUILD)/3_place.def
 cts: $(BUILD)/4_cts.def
 route: $(BUILD)/5_route.def
 eco: $(BUILD)/5_eco.def
+final_eco: $(BUILD)/5_final_eco.def
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # Stamp of the inputs' content
@@ -113,8 +114,19 @@ $(BUILD)/5_mend.def: $(BUILD)/mend.stamp
 	$(LAYOUT) flow/mend.tcl 2>&1 | tee $(BUILD)/mend.log
 	test -s $@
 
+# Final ECO: the places the routing left with violations, and the last slew misses
+FINAL_ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/repair_free.tcl \
+	flow/eco_round.tcl flow/final_eco.tcl flow/timing.tcl
+
+$(BUILD)/final_eco.stamp: $(BUILD)/5_mend.def constraints/func.sdc constraints/shift.sdc $(FINAL_ECO_SCRIPTS) FORCE
+	$(call stamp)
+
+$(BUILD)/5_final_eco.def: $(BUILD)/final_eco.stamp
+	$(LAYOUT) flow/final_eco.tcl 2>&1 | tee $(BUILD)/final_eco.log
+	test -s $@
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final.stamp: $(BUILD)/5_mend.def flow/setup.tcl flow/rc.tcl flow/finish.tcl FORCE
+$(BUILD)/final.stamp: $(BUILD)/5_final_eco.def flow/setup.tcl flow/rc.tcl flow/finish.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/6_final.def: $(BUILD)/final.stamp

@@ -1,0 +1,232 @@
+# Final ECO on the routed design
+# Clears the places that the mend stage's routing left with violations, repairs the last
+# slew misses read on the sign-off extraction, and routes the changed nets to the end.
+# Each round is small, so one routing call takes minutes, not the quarter hour of a call
+# on a crowded layout.
+
+source flow/setup.tcl
+source flow/clocks.tcl
+source flow/eco_round.tcl
+read_db $build/5_mend.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal met1-met4 -clock met3-met4
+source flow/npc_padding.tcl
+
+# Count the pins over their slew or load limit
+proc electrical_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    regexp -all {\(VIOLATED\)} $text
+}
+
+# Worst setup and hold slack of the mode loaded, as a pair
+proc mode_slacks {} {
+    list [tcl::mathfunc::min {*}[end_slacks -path_delay max -corner ss -group_path_count 1]] \
+        [tcl::mathfunc::min {*}[end_slacks -path_delay min -group_path_count 1]]
+}
+
+# Boxes of the violations in a router report, in microns
+proc violation_boxes {report} {
+    set boxes {}
+    set number {([-\d.]+)}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline \
+            "bbox = \\($number, $number\\) - \\($number, $number\\)" [read_text $report]] {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    if {[llength $boxes] != [drc_count $report]} {
+        error "$report: [drc_count $report] violations but [llength $boxes] boxes read"
+    }
+    return $boxes
+}
+
+proc grow {box distance} {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $distance}] [expr {$y1 - $distance}] [expr {$x2 + $distance}] [expr {$y2 + $distance}]
+}
+
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+# Whether a net may get a new route here: a signal net with no non-default rule, no
+# clock pin and no pin on a dont_touch cell, so that the clock trees keep their wires.
+proc reroutable {net} {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+# Signal nets whose global routing guides pass within 3 um of a box
+proc nets_through {boxes} {
+    if {[llength $boxes] == 0} { return {} }
+    set near [lmap box $boxes { grow $box 3 }]
+    set nets {}
+    foreach net [$::block getNets] {
+        if {![reroutable $net]} continue
+        foreach guide [$net getGuides] {
+            set rect [$guide getBox]
+            set box [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+                expr {$value / double($::dbu)}
+            }]
+            if {[lsearch -exact [lmap place $near { overlap $box $place }] 1] >= 0} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Nets of the block's signal ports
+# One routing of the mend stage left a port's wire ending short of half a width inside
+# its pin, which a merge with the chip's wires may not join; such nets are routed anew.
+proc port_nets {} {
+    set nets {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [reroutable $net]} { lappend nets $net }
+    }
+    lsort -unique $nets
+}
+
+# Spread the nets through crowded places over new global routes
+# Where the router leaves shorts after routing to the end, more wires pass than the
+# place has tracks: in run R13, 80 nets had guides through the 3 x 7 um knot at the
+# south-east corner of bank 2's SRAM, where nets from the south band turn into the
+# channel, and routing from the same guides, with or without their wires, did not untie
+# it (6 violations left; 561 with the 80 nets' wires removed). So the global routing
+# capacity around each such place is cut to 30%, and the nets through it are routed
+# again from new global routes, which lead most of them round the place. Touching a pin
+# of a net is what makes the incremental global routing take it up again.
+proc mark_for_new_routes {nets} {
+    foreach net $nets {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
+# One round: cut capacity at the crowded places, repair, route the changed nets anew
+# Cells that stand and keep their size are locked during legalisation, so that only new
+# and resized cells move, and every net whose pins changed loses its wires.
+proc final_round {label repairs boxes extra_nets} {
+    foreach box $boxes {
+        foreach layer {met1 met2 met3 met4} {
+            set_global_routing_region_adjustment [grow $box 12] -layer $layer -adjustment 0.7
+        }
+    }
+    set before [net_shapes]
+    set masters [dict create]
+    foreach inst [$::block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    global_route -start_incremental
+    foreach repair $repairs { {*}$repair }
+    set spread [lsort -unique [concat [nets_through $boxes] $extra_nets]]
+    mark_for_new_routes $spread
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set changed 0
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$::block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    global_route -end_incremental
+    puts [format "%s: %d cells added, %d nets with changed pins, %d nets given new global routes" $label \
+        [expr {[llength [$::block getInsts]] - [dict size $masters]}] $changed [llength $spread]]
+    set report $::build/reports/${label}_drc.rpt
+    detailed_route -output_drc $report -verbose 1 -droute_time_limit 900
+    set antennas [check_antennas -report_file $::build/reports/${label}_antennas.rpt]
+    if {$antennas > 0} {
+        puts "$label: $antennas antenna violations left, diodes and one more routing call"
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        detailed_route -output_drc $report -verbose 1 -droute_time_limit 600
+    }
+    puts "$label drc: [drc_count $report] violations, antennas [check_antennas], wiring faults: [check_wiring]"
+    return $report
+}
+
+# Time the layout on a new extraction; return the slew misses and the worst slacks
+# timing.tcl writes its reports under the stage's name, in the global scope where it
+# finds the build folder.
+proc time_layout {label} {
+    extract_round $::build/parasitics/$label
+    set ::stage $label
+    uplevel #0 { source flow/timing.tcl }
+    set figures [list [electrical_misses] {*}[mode_slacks]]
+    puts [format "%s: %d slew or load misses, worst setup %.3f ns, worst hold %.3f ns" $label {*}$figures]
+    return $figures
+}
+
+# Repairs that a round needs, from its figures
+proc repairs_for {figures} {
+    lassign $figures misses setup hold
+    set repairs {}
+    if {$misses > 0} { lappend repairs {strengthen_slow_drivers 0.70} {repair_design -case_ports -slew_margin 5} }
+    if {$setup < 0.0} { lappend repairs {repair_timing -setup -setup_margin 0.02} }
+    if {$hold < 0.0} { lappend repairs {repair_timing -hold -hold_margin 0.02} }
+    return $repairs
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Read where the mend stage's routing left violations
+set report $build/reports/final_eco_before_drc.rpt
+detailed_route -check_only -output_drc $report -verbose 1
+set figures [time_layout final_eco_before]
+set extra [port_nets]
+
+# Functional mode: rounds until the layout is clean, three at most
+# Its slew limit and nets are the shift mode's too.
+set label final_eco_before
+for {set round 1} {$round <= 3} {incr round} {
+    set boxes [violation_boxes $report]
+    set repairs [repairs_for $figures]
+    if {[llength $repairs] == 0 && [llength $boxes] == 0 && [llength $extra] == 0} break
+    puts "final_eco round $round: [llength $boxes] violations, repairs: $repairs"
+    set label final_eco_$round
+    set report [final_round $label $repairs $boxes $extra]
+    set extra {}
+    set figures [time_layout $label]
+}
+
+# Shift mode: time it on the last extraction, and mend hold or setup if a round missed
+# The first mode named replaces the functional one in this session.
+set_mode shift
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+dict for {corner name} $rc_spef_names {
+    read_spef -corner $corner $build/parasitics/$label/$name.spef
+}
+set stage ${label}_shift
+source flow/timing.tcl
+lassign [mode_slacks] setup hold
+puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $stage $setup $hold]
+if {$setup < 0.0 || $hold < 0.0} {
+    set repairs [repairs_for [list 0 $setup $hold]]
+    set report [final_round final_eco_shift $repairs [violation_boxes $report] {}]
+    set figures [time_layout final_eco_shift]
+}
+puts "final_eco drc: [drc_count $report] violations left"
+
+write_db $build/5_final_eco.odb
+write_def $build/5_final_eco.def
