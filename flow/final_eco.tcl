@@ -62,22 +62,42 @@ proc reroutable {net} {
 }
 
 # Signal nets whose global routing guides pass within 3 um of a box
+# The boxes are filed by 50 um tile, so that each guide is held only against the boxes
+# of the tiles it crosses.
 proc nets_through {boxes} {
     if {[llength $boxes] == 0} { return {} }
-    set near [lmap box $boxes { grow $box 3 }]
+    set tile 50.0
+    set tiles [dict create]
+    foreach box $boxes {
+        set near [grow $box 3]
+        lassign $near x1 y1 x2 y2
+        for {set i [expr {int($x1 / $tile)}]} {$i <= int($x2 / $tile)} {incr i} {
+            for {set j [expr {int($y1 / $tile)}]} {$j <= int($y2 / $tile)} {incr j} {
+                dict lappend tiles $i,$j $near
+            }
+        }
+    }
     set nets {}
     foreach net [$::block getNets] {
         if {![reroutable $net]} continue
+        set hit 0
         foreach guide [$net getGuides] {
             set rect [$guide getBox]
             set box [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
                 expr {$value / double($::dbu)}
             }]
-            if {[lsearch -exact [lmap place $near { overlap $box $place }] 1] >= 0} {
-                lappend nets $net
-                break
+            lassign $box x1 y1 x2 y2
+            for {set i [expr {int($x1 / $tile)}]} {!$hit && $i <= int($x2 / $tile)} {incr i} {
+                for {set j [expr {int($y1 / $tile)}]} {!$hit && $j <= int($y2 / $tile)} {incr j} {
+                    if {![dict exists $tiles $i,$j]} continue
+                    foreach place [dict get $tiles $i,$j] {
+                        if {[overlap $box $place]} { set hit 1; break }
+                    }
+                }
             }
+            if {$hit} break
         }
+        if {$hit} { lappend nets $net }
     }
     return $nets
 }
