@@ -114,6 +114,105 @@ proc port_nets {} {
     lsort -unique $nets
 }
 
+# Tie-cell outputs whose nets reach their loads through repeaters
+proc buffered_tie_outputs {} {
+    set outputs {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {__conb_\d+$} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {$load ne $output && [is_repeater [$load getInst]]} {
+                    lappend outputs $output
+                    break
+                }
+            }
+        }
+    }
+    return $outputs
+}
+
+proc is_repeater {inst} {
+    regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]
+}
+
+# Give each load of a buffered tie net its own tie cell
+# In run R13 one tie cell at the die's west edge held flops of three lanes low through a
+# chain of repeaters over 4 mm. The sign-off timer reads a 0.85 ns edge at its far end,
+# while the flow's timer, which sees a constant there, reads none, so no repair mends it.
+# Each load behind the repeaters gets a tie cell beside it, and the repeaters and the
+# first tie cell go once they drive nothing. The new tie cells keep the npc.2 padding.
+proc split_tie_nets {} {
+    set added 0
+    set removed 0
+    foreach output [buffered_tie_outputs] {
+        set tie [$output getInst]
+        set tie_name [$tie getName]
+        set master [$tie getMaster]
+        set port [[$output getMTerm] getName]
+        set other [dict get {HI LO LO HI} $port]
+        # Walk the repeaters, keeping the polarity that each inverter turns
+        set repeaters {}
+        set repeater_nets {}
+        set sinks {}
+        set queue [list [list [$output getNet] 0]]
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] net inverted
+            set queue [lrange $queue 1 end]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[is_repeater $inst]} {
+                    lappend repeaters $inst
+                    set turns [regexp {__(clk)?inv_} [[$inst getMaster] getName]]
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend repeater_nets [$pin getNet]
+                            lappend queue [list [$pin getNet] [expr {$inverted ^ $turns}]]
+                        }
+                    }
+                } elseif {$net ne [$output getNet]} {
+                    lappend sinks [list $load $inverted]
+                }
+            }
+        }
+        set ported [lsearch -all -inline -not -exact [lmap net $repeater_nets { llength [$net getBTerms] }] 0]
+        if {[llength $ported]} {
+            puts "final_eco: tie cell $tie_name reaches a port through its repeaters and stays as it is"
+            continue
+        }
+        foreach entry $sinks {
+            lassign $entry sink inverted
+            set name [format "tie_split_%d" [incr ::tie_split_count]]
+            set cell [odb::dbInst_create $::block $master $name]
+            set location [[$sink getInst] getLocation]
+            $cell setLocation [lindex $location 0] [lindex $location 1]
+            $cell setPlacementStatus PLACED
+            set net [odb::dbNet_create $::block ${name}_net]
+            $sink disconnect
+            $sink connect $net
+            [$cell findITerm [expr {$inverted ? $other : $port}]] connect $net
+            incr added
+        }
+        foreach inst [lreverse $repeaters] {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        foreach net $repeater_nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        }
+        set tie_net [$output getNet]
+        if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+            incr removed
+        }
+        puts "final_eco: tie cell $tie_name ($port) gave [llength $sinks] loads behind [llength $repeaters] repeaters their own tie cells"
+    }
+    puts "final_eco: $added tie cells added, $removed cells removed"
+}
+set tie_split_count 0
+
 # Spread the nets through crowded places over new global routes
 # Where the router leaves shorts after routing to the end, more wires pass than the
 # place has tracks: in run R13, 80 nets had guides through the 3 x 7 um knot at the
@@ -221,6 +320,7 @@ set label final_eco_before
 for {set round 1} {$round <= 3} {incr round} {
     set boxes [violation_boxes $report]
     set repairs [repairs_for $figures]
+    if {[llength [buffered_tie_outputs]]} { set repairs [linsert $repairs 0 split_tie_nets] }
     if {[llength $repairs] == 0 && [llength $boxes] == 0 && [llength $extra] == 0} break
     puts "final_eco round $round: [llength $boxes] violations, repairs: $repairs"
     set label final_eco_$round
