@@ -186,8 +186,19 @@ build/signoff/partial``, from 03:59 UTC, with nothing else running):
 The shorts are the knot at the south-east corner of ``u_bank[2]``'s SRAM described above;
 the routing check's rule items (11 on met1 to met4) lie in the same spot. Both rows are in
 signoff/pending. The drc check had run the deck's rules to line 605 of 912 after 55 minutes, and
-the run was stopped at 05:17 UTC so that the session could end between runs. DRC was not
-judged on this layout.
+the run was stopped at 05:17 UTC so that the session could end between runs.
+
+The drc check was run again alone on the same layout in the next session, at three parallel
+jobs beside other runs (``signoff run signoff/edpcch_det.toml --only drc -j 3 --out
+build/signoff/drc14``, 05:55 to 07:20 UTC):
+
+::
+
+  PASS  drc          3 of 3 items passed, 5025 s
+          note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+          note: density was not checked
+
+So R13's layout has no DRC violation outside the SRAMs; density was not checked by the deck.
 
 Own checks
 ----------
@@ -227,10 +238,10 @@ the tt checks now pass in both modes.
 What went unchecked
 -------------------
 
-* DRC of R13's layout: the deck was stopped before its end (see above). Neither R12's nor
-  R13's layout has a DRC verdict. The own npc.2 abutment check passes on R13's final DEF
-  (``npc: 0 listed abutments``, ``CHECK PASS``, run at 05:20 UTC), which covers that one
-  rule and nothing else.
+* DRC of R13's layout: the deck was stopped before its end in this session and ran to the
+  end alone in the next (PASS, see above). R12's layout has no DRC verdict. The own npc.2
+  abutment check passes on R13's final DEF (``npc: 0 listed abutments``, ``CHECK PASS``, run
+  at 05:20 UTC).
 
 * The whole sign-off run gave no verdict, for the second run in a row. What limits it is the
   sign-off command's own memory on this machine (31 GB), not the parallel jobs.
