@@ -14,9 +14,28 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/npc_padding.tcl
 
-# Count the pins over their slew or load limit
+# Test ports that the mode loaded holds by case analysis, and the value it holds them at
+set free_ports {test_mode scan_en scan_in*}
+set free_value 0
+
+# Evaluate a script in the caller's scope with the test ports free
+# Case analysis makes the nets behind test_mode and scan_en constant, so the timer reads
+# no edge on them, while sign-off's slew check reads one: run R15 kept a 0.79 ns edge at
+# the far end of a long net behind scan_en, which this stage had counted as no miss.
+# Slew is therefore counted, and slow drivers found, with the ports free; the mode's case
+# analysis comes back after.
+proc with_ports_free {script} {
+    set ports [get_ports $::free_ports]
+    unset_case_analysis $ports
+    set code [catch {uplevel 1 $script} result options]
+    set_case_analysis $::free_value $ports
+    set_propagated_clock [all_clocks]
+    return -options $options $result
+}
+
+# Count the pins over their slew or load limit, with the test ports free
 proc electrical_misses {} {
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    with_ports_free { with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators } }
     regexp -all {\(VIOLATED\)} $text
 }
 
@@ -298,7 +317,10 @@ proc time_layout {label} {
 proc repairs_for {figures} {
     lassign $figures misses setup hold
     set repairs {}
-    if {$misses > 0} { lappend repairs {strengthen_slow_drivers 0.70} {repair_design -case_ports -slew_margin 5} }
+    if {$misses > 0} {
+        lappend repairs {with_ports_free {strengthen_slow_drivers 0.70}} {repair_design -case_ports -slew_margin 5} \
+            [list repair_design_free $::free_ports $::free_value]
+    }
     if {$setup < 0.0} { lappend repairs {repair_timing -setup -setup_margin 0.02} }
     if {$hold < 0.0} { lappend repairs {repair_timing -hold -hold_margin 0.02} }
     return $repairs
@@ -332,6 +354,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # Shift mode: time it on the last extraction, and mend hold or setup if a round missed
 # The first mode named replaces the functional one in this session.
 set_mode shift
+set free_ports {test_mode core_rst_n cpri_rst_n hresetn}
+set free_value 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 dict for {corner name} $rc_spef_names {
