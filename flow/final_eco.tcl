@@ -336,10 +336,13 @@ detailed_route -check_only -output_drc $report -verbose 1
 set figures [time_layout final_eco_before]
 set extra [port_nets]
 
-# Functional mode: rounds until the layout is clean, three at most
-# Its slew limit and nets are the shift mode's too.
+# Functional mode: rounds until the layout is clean, six at most
+# Its slew limit and nets are the shift mode's too. A round that gives nets new routes
+# round violations makes some of them longer, so it needs a repair round after it: in a
+# trial on run R15's mend layout, the third and last round of the former limit rerouted
+# 134 nets and ended with 89 slew misses.
 set label final_eco_before
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set boxes [violation_boxes $report]
     set repairs [repairs_for $figures]
     if {[llength [buffered_tie_outputs]]} { set repairs [linsert $repairs 0 split_tie_nets] }
