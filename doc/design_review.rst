@@ -399,8 +399,12 @@ state of each.
        R10, 30 in run R11, all but five on the lane clock-gate trees; 45 in
        run R12, none on the clock trees, most on slew-repair nets that the
        mend stage rerouted after the ECO's repair; 24 in run R13, after the
-       mend stage's own repair, on nets its last routing calls rerouted)
-     - Open
+       mend stage's own repair, on nets its last routing calls rerouted;
+       2 pins on one net in run R15, a net behind ``scan_en`` that case
+       analysis held constant, so the final ECO counted no miss there)
+     - Open (run R15: one net at 0.791 ns). The final ECO now counts and
+       repairs slew with the test ports free (commit cd13b18) and runs up to
+       six rounds (commit 3b9fee1); see ``runs/r15_release.rst``
    * - LF-15
      - low
      - The decoder stores soft bits at index 10 x beat + k with a 2-bit beat.
@@ -459,7 +463,7 @@ column gives the state of each.
        cells and wide wire on the root, node and column nets.
      - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
        ss, tt and ff
-     - Open (run R13: 4.149 ns at ss)
+     - Open (run R15: 4.158 ns at ss; R13: 4.149 ns)
    * - TR-2
      - high
      - The gated tree leaves the free tree at the mux, so paths from free
@@ -481,7 +485,7 @@ column gives the state of each.
      - Lockup latches where a chain passes between trees, and no leg padding,
        with the functional paths between trees untimed in shift.
      - Sign-off timing in shift at ss, tt and ff; scan shift simulation
-     - Open (run R13: shift insertions 0.652 ns apart at ss)
+     - Open (run R15: shift insertions 0.660 ns apart at ss; R13: 0.652 ns)
    * - TR-4
      - high
      - The west and east halves are not alike about the mux (two outer
@@ -513,7 +517,7 @@ column gives the state of each.
      - A length and load limit for every clock net, with repeaters and wide
        wire on the longest.
      - Sign-off electrical check (slew, capacitance) on the routed layout
-     - Open (run R13: no clock pin over 0.75 ns at ss, and no register
+     - Open (runs R13 and R15: no clock pin over 0.75 ns at ss, and no register
        clock pin over the 150 ps clock-slew limit at tt once the leaves kept
        clkinv_8; R12 had 11,074 such pins behind clkinv_2 leaves)
    * - TR-7

@@ -439,17 +439,17 @@ from the clock pin instead. On run R13 (layout of commit 1311d84) this gives
 the model up to 1.36 ns more slack at ff (``core_rst_n``). The unread inputs
 ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
 
-The checks ran on the views of run R13 (layout of commit 1311d84) with the
-results below. Each check was also seen to fail once on a bad input, made from
-the views of run R11 (commit f72cc34), as the last column says. These bad-input
-runs were not repeated on run R13.
+The checks ran on the views of run R15 (layout of commit e620b21) with the
+results below; 21 passed and 2 failed. Each check was also seen to fail once on
+a bad input, made from the views of run R11 (commit f72cc34), as the last column
+says. These bad-input runs were not repeated on runs R13 and R15.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Check
-     - Result on run R13
+     - Result on run R15
      - Failed on (views of run R11)
    * - LEF and GDS
      - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
@@ -457,17 +457,20 @@ runs were not repeated on run R13.
      - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
        onto its neighbour's place: no GDS label on its LEF shape
    * - Netlists
-     - PASS: 93,866 instances to simulate (10 SRAMs among them), 159,482 for
+     - PASS: 93,899 instances to simulate (10 SRAMs among them), 159,515 for
        LVS, all on both supplies
      - a tap cell added to the simulation netlist: a physical-only cell, and
        an instance missing from the LVS netlist
    * - Liberty
-     - PASS at every mode and corner, 406 port slacks each, largest
-       difference 49.5 ps (``smp_data[7]`` max, shift at ss) against the
-       limit of 50 ps
+     - FAIL at ss in both modes, PASS at tt and ff: 406 port slacks each;
+       one port beyond the 50 ps limit at ss, ``smp_data[12]`` max, where
+       the model gives 57 ps (func) and 59 ps (shift) less slack than the
+       block's own timing; at tt 38 to 39 ps, at ff 24 ps, at the same port.
+       The model errs on the safe side there. On run R13 the largest
+       difference was 49.5 ps (``smp_data[7]``)
      - the ss model given as the ff one: 369 port slacks beyond 50 ps
    * - SPEF
-     - PASS at every corner: no loaded net unannotated (153 drivers without
+     - PASS at every corner: no loaded net unannotated (143 drivers without
        a load have no wire)
      - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
        unannotated
@@ -498,8 +501,8 @@ on a signal net. Each buffer goes to the first cause that applies (scan, ports,
 macros, crossings, then by the unit of the registers it delays), and to the mode
 and corner whose hold path through it has the least slack. A buffer that
 delays registers of two units has a row of its own that names both. The table
-is the output of ``make hold-causes`` on run R13 (layout of commit 1311d84),
-with 1,071,392.6 um2 of standard-cell area.
+is the output of ``make hold-causes`` on run R15 (layout of commit e620b21),
+with 1,071,719.1 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +514,9 @@ with 1,071,392.6 um2 of standard-cell area.
      - Area (um2)
      - Share of cell area
    * - Ports
-     - func ff 33, func tt 6, shift ff 498
-     - 537
-     - 5,061.1
+     - func ff 28, func tt 11, shift ff 500
+     - 539
+     - 5,078.5
      - 0.47%
    * - Macros
      - func ff 2
@@ -521,18 +524,18 @@ with 1,071,392.6 um2 of standard-cell area.
      - 7.5
      - 0.00%
    * - Scan
-     - func ff 207, shift ff 84
-     - 291
-     - 1,368.8
+     - func ff 195, shift ff 97
+     - 292
+     - 1,371.3
      - 0.13%
    * - Crossings
-     - shift ff 40
-     - 40
-     - 166.4
+     - shift ff 41
+     - 41
+     - 168.9
      - 0.02%
    * - Lanes (``u_lane``)
-     - func ff 74
-     - 74
+     - func ff 73
+     - 73
      - 284.0
      - 0.03%
    * - Lane crossbar (``u_lane_xbar``)
@@ -552,8 +555,8 @@ with 1,071,392.6 um2 of standard-cell area.
      - 0.00%
    * - Total (limit 8%)
      -
-     - 960
-     - 6,951.7
+     - 963
+     - 6,974.2
      - 0.65%
 
 Most buffers serve shift mode at ff, where every domain runs on ``test_clk`` and
@@ -567,26 +570,30 @@ inserted it.
 Known limitations and open items
 ================================
 
-* The figures of these notes come from run R13 (layout of commit 1311d84),
-  with views built by ``make views check-views hold-causes`` from the
-  extraction of the run's sign-off. The block is not signed off. The whole
-  sign-off run was stopped by the machine's memory limit before its rtl, lvs,
-  routing and drc checks, and the routing check, run alone on the same layout,
-  failed on 5 shorts at the south-east corner of ``u_bank[2]``'s SRAM (x 2,069
-  to 2,072 um, y 246 to 253 um), which LVS finds too. DRC was not judged on
-  this layout. The electrical check found 24 pins over the
-  0.75 ns slew limit at ss in both modes (worst 1.127 ns at
-  ``remap156676/C``). Setup and hold pass in both modes at ss, tt and ff.
-* The ``clk_core`` tree misses its targets at ss on run R13. The project's
+* The view checks, the hold buffers and the block's state below come from run
+  R15 (layout of commit e620b21), with views built by ``make views check-views
+  hold-causes`` from the extraction of that run's sign-off. The insertion,
+  reference-pin, power and IR-drop figures elsewhere in these notes are still
+  those of run R13 and were not refreshed on R15. The block is not signed off.
+  The whole sign-off run was stopped by the machine's memory limit before its
+  routing, lvs and drc checks; run alone on the same layout, those three passed.
+  The electrical check found one net over the 0.75 ns slew limit at ss in both
+  modes (0.791 ns at ``load_slew172180/A``), a net behind ``scan_en``; the flow
+  now repairs such nets, but no release layout has been built with that change.
+  Setup and hold pass in both modes at ss, tt and ff.
+* The ``clk_core`` tree misses its targets at ss on run R15. The project's
   clock-tree check with the sign-off extraction at ss gives ``clk_core``
-  insertions of 3.033 to 4.149 ns, a skew of 1.116 ns. In shift, ``test_clk``
-  reaches up to 4.189 ns, and the latest insertions of its three trees (core
-  4.189 ns, cpri 3.537 ns, hclk 3.704 ns) lie 0.652 ns apart. The limits are
-  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.592 ns) and ff the
+  insertions of 3.036 to 4.158 ns, a skew of 1.123 ns. In shift, ``test_clk``
+  reaches up to 4.195 ns, and the latest insertions of its three trees (core
+  4.195 ns, cpri 3.534 ns, hclk 3.703 ns) lie 0.660 ns apart. The limits are
+  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.597 ns) and ff the
   trees pass. The ``clk_core`` figures include the SRAM clock pins and are
   estimates for that reason.
+* The Liberty models at ss differ from the block's own timing by 57 ps (func)
+  and 59 ps (shift) at ``smp_data[12]``, beyond the 50 ps bound of their
+  check, on the pessimistic side.
 * The AHB response to a transfer during the bridge's own reset is in the
-  layouts of runs R12 and R13 but not in that of run R11 (see resets).
+  layouts of runs R12, R13 and R15 but not in that of run R11 (see resets).
 * The SRAM-related figures at ss and ff are estimates from the typical-only
   timing view of the macros (see SRAM timing views).
 * The timing models leave out the exceptions that name a ``-through`` or

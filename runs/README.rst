@@ -164,6 +164,39 @@ stage does not give the figure. The records below the table say what each run de
      - 5 shorts (sign-off routing and LVS), not judged (deck)
      - 93,856 logic
      - 1.071
+   * - R14 release (interrupted)
+     - e620b21 (final ECO), 17f2960 (earlier stages)
+     - 3
+     - final ECO round 2, machine shut down
+     - +0.100 (flow, round 1)
+     - \-
+     - +0.090 (flow)
+     - 0
+     - 11 (router, round 1)
+     - not counted
+     - not counted
+   * - R15 release
+     - e620b21
+     - 3
+     - GDS, whole sign-off (stopped), rest alone
+     - +0.328 (sign-off)
+     - 0
+     - +0.085 (sign-off, ff)
+     - 0
+     - 0 (sign-off routing, LVS and DRC)
+     - 93,889 logic
+     - 1.072
+   * - R16 final ECO trial
+     - 3b9fee1 (final ECO), e620b21 (earlier stages, from R15)
+     - 3
+     - GDS, part of sign-off
+     - +0.140 (flow)
+     - 0
+     - +0.090 (flow)
+     - 0
+     - 0 (sign-off routing, LVS and DRC)
+     - not counted
+     - not counted
 
 Records
 =======
@@ -187,3 +220,7 @@ Records
   and the whole sign-off run of the release.
 * ``r13_release.rst``: strong clock leaves, repair margins before routing, the mend stage's
   repair, and the sign-off run of the release.
+* ``r14_release.rst``: the final ECO stage, its probes on R13's layout, and the release run
+  that the machine's shutdown cut off.
+* ``r15_release.rst``: the release run from a clean clone, its sign-off in two parts, the
+  one slew miss on a constant net, and the final ECO trial (R16) that followed.
