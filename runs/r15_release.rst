@@ -193,6 +193,7 @@ What went unchecked
   differ from the block's timing by 57 and 59 ps at ``smp_data[12]`` (bound 50 ps). The
   insertion, reference-pin, power and IR-drop figures of the integration notes were not
   refreshed from this run.
-* ``make ci`` did not run on these commits.
+* ``make ci`` did not run on commit e620b21 itself; ``.ci/run`` passed on a clean checkout
+  of commit d3fd770, which holds the flow changes and this record.
 * The own checks did not run on R16's layout; its clock trees are R15's, since the final
   ECO keeps the tree as built.
