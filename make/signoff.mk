@@ -1,7 +1,9 @@
 # Sign-off of the final layout and the project's own checks
 
 SIGNOFF_OUT ?= build/signoff/edpcch_det
-SIGNOFF_FULL_CORES ?= 10
+# Cores of the whole sign-off run: at 8 the run of R15 used up the machine's 47 GB and
+# was stopped before routing, lvs and drc; those three passed together at 4
+SIGNOFF_FULL_CORES ?= 4
 # SIGNOFF_RECORD=1 renews runs/signoff.csv, the figures that later runs are held to
 SIGNOFF_RECORD ?=
 CHECKS := build/checks
