@@ -255,6 +255,11 @@ proc mark_for_new_routes {nets} {
 # One round: cut capacity at the crowded places, repair, route the changed nets anew
 # Cells that stand and keep their size are locked during legalisation, so that only new
 # and resized cells move, and every net whose pins changed loses its wires.
+# The global routes may keep some overflow: where the band round a cut place is full
+# too, the nets led round it do not all fit. In run R17 the first round's 395 nets left
+# an overflow of 710 (at most 5 over on one gcell edge) after 50 passes, and the global
+# router stopped the stage. The detailed router then takes those nets as it takes any
+# other, and a violation that it leaves is the next round's crowded place.
 proc final_round {label repairs boxes extra_nets} {
     foreach box $boxes {
         foreach layer {met1 met2 met3 met4} {
@@ -286,7 +291,7 @@ proc final_round {label repairs boxes extra_nets} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr changed
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     puts [format "%s: %d cells added, %d nets with changed pins, %d nets given new global routes" $label \
         [expr {[llength [$::block getInsts]] - [dict size $masters]}] $changed [llength $spread]]
     set report $::build/reports/${label}_drc.rpt
