@@ -401,10 +401,16 @@ state of each.
        mend stage rerouted after the ECO's repair; 24 in run R13, after the
        mend stage's own repair, on nets its last routing calls rerouted;
        2 pins on one net in run R15, a net behind ``scan_en`` that case
-       analysis held constant, so the final ECO counted no miss there)
-     - Open (run R15: one net at 0.791 ns). The final ECO now counts and
-       repairs slew with the test ports free (commit cd13b18) and runs up to
-       six rounds (commit 3b9fee1); see ``runs/r15_release.rst``
+       analysis held constant, so the final ECO counted no miss there; none
+       in release run R19)
+     - Fixed in the flow (release run R19, commit 6f053c6: no pin over the
+       limit at any corner). The final ECO counts and repairs slew with the
+       test ports free (commit cd13b18), runs up to six rounds (commit
+       3b9fee1) and leaves global-route overflow to the router (commit
+       6f053c6); see ``runs/r19_release.rst``. Trials R18 and R20 on another
+       mend layout (run R17's) ended with one to three slew misses on nets
+       that detour round SRAM bank 2's south-east corner
+       (``runs/r17_release.rst``)
    * - LF-15
      - low
      - The decoder stores soft bits at index 10 x beat + k with a 2-bit beat.
@@ -463,7 +469,7 @@ column gives the state of each.
        cells and wide wire on the root, node and column nets.
      - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
        ss, tt and ff
-     - Open (run R15: 4.158 ns at ss; R13: 4.149 ns)
+     - Open (release run R19: 4.157 ns at ss; R15: 4.158 ns; R13: 4.149 ns)
    * - TR-2
      - high
      - The gated tree leaves the free tree at the mux, so paths from free
@@ -485,7 +491,7 @@ column gives the state of each.
      - Lockup latches where a chain passes between trees, and no leg padding,
        with the functional paths between trees untimed in shift.
      - Sign-off timing in shift at ss, tt and ff; scan shift simulation
-     - Open (run R15: shift insertions 0.660 ns apart at ss; R13: 0.652 ns)
+     - Open (release run R19: shift insertions 0.659 ns apart at ss; R15: 0.660 ns; R13: 0.652 ns)
    * - TR-4
      - high
      - The west and east halves are not alike about the mux (two outer
@@ -517,7 +523,7 @@ column gives the state of each.
      - A length and load limit for every clock net, with repeaters and wide
        wire on the longest.
      - Sign-off electrical check (slew, capacitance) on the routed layout
-     - Open (runs R13 and R15: no clock pin over 0.75 ns at ss, and no register
+     - Open (runs R13, R15 and R19: no clock pin over 0.75 ns at ss, and no register
        clock pin over the 150 ps clock-slew limit at tt once the leaves kept
        clkinv_8; R12 had 11,074 such pins behind clkinv_2 leaves)
    * - TR-7

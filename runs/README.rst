@@ -197,6 +197,50 @@ stage does not give the figure. The records below the table say what each run de
      - 0 (sign-off routing, LVS and DRC)
      - not counted
      - not counted
+   * - R17 release (stopped)
+     - 6b06f3a
+     - 3
+     - final ECO, round 1 (global-route error)
+     - +0.030 (flow, mend)
+     - 0
+     - +0.090 (flow)
+     - 710 (final ECO round 1)
+     - 5 (router, mend)
+     - not counted
+     - not counted
+   * - R18 final ECO trial
+     - 6f053c6 (final ECO), 6b06f3a (earlier stages, from R17)
+     - 3
+     - GDS, part of sign-off
+     - +0.034 (sign-off)
+     - 0
+     - +0.085 (sign-off, ff)
+     - left to the router in round 1
+     - 0 (router); electrical failed, 3 pins
+     - not counted
+     - not counted
+   * - R19 release
+     - 6f053c6
+     - 3
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.197 (sign-off)
+     - 0
+     - +0.085 (sign-off, ff)
+     - 0
+     - 0 (sign-off routing, LVS and DRC)
+     - 93,950 logic
+     - 1.073
+   * - R20 final ECO trial, ten rounds
+     - 6f053c6 with a local round limit of 10, on R17's mend layout
+     - 3
+     - GDS
+     - +0.010 (flow)
+     - 0
+     - +0.090 (flow)
+     - \-
+     - 0 (router); 1 slew miss (flow)
+     - not counted
+     - not counted
 
 Records
 =======
@@ -224,3 +268,8 @@ Records
   that the machine's shutdown cut off.
 * ``r15_release.rst``: the release run from a clean clone, its sign-off in two parts, the
   one slew miss on a constant net, and the final ECO trial (R16) that followed.
+* ``r17_release.rst``: the release run stopped by a global-route error in the final ECO,
+  the fix, and the final ECO trials R18 and R20 on its layout, whose detours at SRAM bank
+  2 kept a few slew misses.
+* ``r19_release.rst``: the release run from a clean clone that gave SIGNOFF PASS, its
+  own checks, and the release bars.
