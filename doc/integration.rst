@@ -72,13 +72,13 @@ the block.
 The table gives the insertion from each clock pin to the block's registers, the
 mean of early and late arrival at each register clock pin with the on-chip
 derates of sign-off applied, SRAM clock pins left out. The figures come from
-``make views`` on run R13 (layout of commit 1311d84), which writes them to
-``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
-``clk_core`` registers spread over 1.07 ns, up to 3.95 ns, and the
-``test_clk`` registers reach 3.99 ns, more than the tree targets above (see
+``make views`` on release run R19 (layout of commit 6f053c6), which writes them
+to ``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
+``clk_core`` registers spread over 1.07 ns, up to 3.96 ns, and the
+``test_clk`` registers reach 4.00 ns, more than the tree targets above (see
 open items).
 
-.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R13 (layout of commit 1311d84)
+.. list-table:: Insertion delay in ns, mean (earliest to latest register), release run R19 (commit 6f053c6)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -89,14 +89,14 @@ open items).
      - ff_n40C_1v95
    * - ``clk_core``
      - func
-     - 3.55 (2.89 to 3.95)
-     - 1.97 (1.61 to 2.17)
+     - 3.56 (2.89 to 3.96)
+     - 1.97 (1.61 to 2.18)
      - 1.29 (1.07 to 1.41)
    * - ``clk_cpri``
      - func
-     - 1.58 (1.57 to 1.59)
-     - 0.86 (0.86 to 0.87)
-     - 0.57 (0.57 to 0.58)
+     - 1.60 (1.59 to 1.61)
+     - 0.87 (0.87 to 0.88)
+     - 0.58 (0.58 to 0.58)
    * - ``hclk``
      - func
      - 2.91 (2.86 to 2.94)
@@ -104,9 +104,9 @@ open items).
      - 1.06 (1.03 to 1.07)
    * - ``test_clk``
      - shift
-     - 3.59 (2.93 to 3.99)
+     - 3.59 (2.93 to 4.00)
      - 1.99 (1.63 to 2.20)
-     - 1.30 (1.08 to 1.42)
+     - 1.30 (1.08 to 1.43)
 
 The sample inputs are timed from the ``clk_cpri`` pin of the block, because the
 front end launches from that clock at the boundary. Keep the front end's launch
@@ -128,7 +128,7 @@ carries 10 fF.
 
 In the standalone SDC, each budget that counts from the mean clock arrival is
 written with ``-reference_pin`` on the register whose arrival lies nearest the
-mean at all three corners. On run R13 (layout of commit 1311d84) every
+mean at all three corners. On release run R19 (layout of commit 6f053c6) every
 reference arrival lies within 4 ps of its clock's mean. The timer then counts a
 ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early
 arrival. If your tools time the block without its netlist, add the reference
@@ -136,9 +136,9 @@ register's late arrival to each ``-max`` input delay and its early arrival to
 each ``-min`` one, and take them off the output delays in the same way. The
 view check writes these arrivals for each mode and corner into
 ``check/references_MODE_CORNER.tsv`` of the views folder. The next table gives
-them for run R13 (layout of commit 1311d84).
+them for release run R19 (layout of commit 6f053c6).
 
-.. list-table:: Reference pin arrivals in ns, late / early, run R13 (layout of commit 1311d84)
+.. list-table:: Reference pin arrivals in ns, late / early, release run R19 (commit 6f053c6)
    :header-rows: 1
    :widths: 8 12 38 14 14 14
 
@@ -150,27 +150,27 @@ them for run R13 (layout of commit 1311d84).
      - ff_n40C_1v95
    * - func
      - ``clk_core``
-     - ``u_combiner.store[35][8][13]$_DFFE_PP_/CLK``
-     - 3.732 / 3.375
-     - 2.063 / 1.867
-     - 1.357 / 1.227
+     - ``u_job_sched.table_c0[60]$_DFFE_PP_/CLK``
+     - 3.736 / 3.379
+     - 2.064 / 1.867
+     - 1.358 / 1.228
    * - func
      - ``clk_cpri``
      - ``u_smp_fifo.entry[1][4]$_DFFE_PP_/CLK``
-     - 1.657 / 1.497
-     - 0.904 / 0.817
-     - 0.600 / 0.543
+     - 1.679 / 1.517
+     - 0.918 / 0.830
+     - 0.609 / 0.551
    * - func
      - ``hclk``
-     - ``u_ahb_regs.hold_data[16]$_DFFE_PP_/CLK``
-     - 3.059 / 2.766
+     - ``u_ahb_regs.hold_data[21]$_DFFE_PP_/CLK``
+     - 3.058 / 2.766
      - 1.696 / 1.534
      - 1.109 / 1.003
    * - shift
      - ``test_clk``
-     - ``u_lane_xbar.return_data[87]$_DFFE_PP_/CLK``
-     - 3.767 / 3.407
-     - 2.089 / 1.890
+     - ``u_combiner.store[7][9][1]$_DFFE_PP_/CLK``
+     - 3.764 / 3.404
+     - 2.090 / 1.891
      - 1.366 / 1.236
 
 .. list-table:: Functional mode (``edpcch_det_func.sdc``)
@@ -257,8 +257,8 @@ own domain, two or three edges of that domain's clock after the pin rises, and
 each crossing sees the other domains' resets through ``sync_2ff``
 synchronisers, so you need no reset synchroniser outside the block. The
 four-state reset check asserted each reset alone in mid-run on the final
-netlist of run R13 (layout of commit 1311d84) and found every control output
-known. In test mode the
+netlist of release run R19 (layout of commit 6f053c6) and found every control
+output known. In test mode the
 ``rst_sync`` cells pass their pins straight through, and the three reset pins
 must be held at 1 during shift.
 
@@ -290,12 +290,16 @@ grid uses met1 rails, met4 stripes and met5 straps, and you feed it where your
 straps meet the block: met5 at the west and east edges and met4 at the north and
 south edges. No other layer carries supply across the boundary.
 
-The block draws about 123 mW at ss with the activity of the sustained workload
-(run R13, summed from the sign-off power check's table of instances): 80 mW in
-the logic and 43 mW in the ten SRAMs, whose figure is only what their typical
-Liberty states. Its static drop
-must stay under 3% of 1.6 V on each rail, counted from those edge feeds. That is
-the block's share only. The drop of your grid up to the block's edges adds to
+The block draws 202.8 mW at ss with the activity of the sustained workload
+(sign-off power check of release run R19): 80.2 mW in the logic (clock 29.2,
+sequential 43.8, combinational 7.2) and 122.6 mW in the ten SRAMs, whose figure
+is only what their typical Liberty and the sign-off configuration's 8 mW a
+macro state. Run R13's figure of 123 mW was a sum over the power check's table
+of instances, which this figure does not use; the two were not reconciled. Its
+static drop
+must stay under 3% of 1.6 V on each rail, counted from those edge feeds; on
+release run R19 it is 0.90% on ``VDD`` and 0.87% on ``VSS``, so the block uses
+30% of that budget. That is the block's share only. The drop of your grid up to the block's edges adds to
 it, so you must budget it separately.
 
 
@@ -304,10 +308,10 @@ Test access
 
 Scan uses ten chains, one domain each, so no chain crosses between clock trees
 and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those of the scan stitch in the placement
-log of run R13 (layout of commit 1311d84). The scan shift check traced every
-chain of that run's final netlist with the same lengths and shifted random
-data through each one with no mismatch.
+``scan_out[i]``. The lengths are those that the floorplan and scan check
+traced on the final layout of release run R19 (layout of commit 6f053c6). The
+scan shift check shifted random data through every chain of that run's final
+netlist with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -435,21 +439,22 @@ in both netlists, because their pin load is in the extraction.
 Two kinds of port are left out of the model comparison and listed in its
 report. A reset pin is bounded by a maximum delay that ignores clock latency,
 which a timing model cannot carry, so the model times it as a recovery check
-from the clock pin instead. On run R13 (layout of commit 1311d84) this gives
-the model up to 1.36 ns more slack at ff (``core_rst_n``). The unread inputs
+from the clock pin instead. On release run R19 (layout of commit 6f053c6) this
+gives the model up to 1.36 ns more slack at ff (``core_rst_n``). The unread inputs
 ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
 
-The checks ran on the views of run R15 (layout of commit e620b21) with the
-results below; 21 passed and 2 failed. Each check was also seen to fail once on
-a bad input, made from the views of run R11 (commit f72cc34), as the last column
-says. These bad-input runs were not repeated on runs R13 and R15.
+The checks ran on the views of release run R19 (layout of commit 6f053c6), by
+``make views check-views``, with the results below; 22 passed and 1 failed. Each
+check was also seen to fail once on a bad input, made from the views of run R11
+(commit f72cc34), as the last column says. These bad-input runs were not
+repeated on later runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Check
-     - Result on run R15
+     - Result on release run R19
      - Failed on (views of run R11)
    * - LEF and GDS
      - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
@@ -457,20 +462,21 @@ says. These bad-input runs were not repeated on runs R13 and R15.
      - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
        onto its neighbour's place: no GDS label on its LEF shape
    * - Netlists
-     - PASS: 93,899 instances to simulate (10 SRAMs among them), 159,515 for
+     - PASS: 93,960 instances to simulate (10 SRAMs among them), 159,576 for
        LVS, all on both supplies
      - a tap cell added to the simulation netlist: a physical-only cell, and
        an instance missing from the LVS netlist
    * - Liberty
-     - FAIL at ss in both modes, PASS at tt and ff: 406 port slacks each;
-       one port beyond the 50 ps limit at ss, ``smp_data[12]`` max, where
-       the model gives 57 ps (func) and 59 ps (shift) less slack than the
-       block's own timing; at tt 38 to 39 ps, at ff 24 ps, at the same port.
-       The model errs on the safe side there. On run R13 the largest
-       difference was 49.5 ps (``smp_data[7]``)
+     - FAIL in shift at ss, PASS in func at ss and in both modes at tt and
+       ff: 406 port slacks each. The largest difference is at
+       ``smp_data[0]`` max in every model, where the model gives less slack
+       than the block's own timing: 50.03 ps in shift at ss, just beyond the
+       50 ps limit, 48.2 ps in func at ss, 33 to 34 ps at tt and 24 ps at
+       ff. The model errs on the safe side there (cause below). On run R15
+       the largest differences were 57 and 59 ps (``smp_data[12]``)
      - the ss model given as the ff one: 369 port slacks beyond 50 ps
    * - SPEF
-     - PASS at every corner: no loaded net unannotated (143 drivers without
+     - PASS at every corner: no loaded net unannotated (145 drivers without
        a load have no wire)
      - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
        unannotated
@@ -480,6 +486,20 @@ says. These bad-input runs were not repeated on runs R13 and R15.
      - a copy with the ``clk_core`` reference pin renamed to one that the
        netlist lacks: a warning, then the session stopped at the error
 
+
+The sample ports carry the largest differences for one reason, found by timing
+``smp_data[0]`` at ss in func on the layout of trial R18 (a layout from the same
+flow with the same figures at this port: 48 ps there, 48.2 ps on R19). The flat
+path from the port runs through two hold buffers (a ``dlygate4sd3_1`` and a
+``clkbuf_4``, 1.52 ns) to a register whose clock arrives 1.35 ns after the
+``clk_cpri`` pin, so the block needs 0.590 ns of setup at the port. The model
+gives 0.655 ns at the same input and clock transitions (0.19 and 0.23 ns). At
+zero transitions its table gives 0.653 ns, which is the path's own figure for
+ideal edges, and its dependence on the clock transition follows the path; but
+from zero to 0.19 ns of input transition the table adds 0.10 ns, where the
+path's data delay grows by 0.03 ns. The model writer thus overstates the effect
+of the input transition on these ports, whose 0.08 pF port net feeds a delay
+cell. No fix was made; the difference is on the safe side.
 
 SRAM timing views
 =================
@@ -501,8 +521,8 @@ on a signal net. Each buffer goes to the first cause that applies (scan, ports,
 macros, crossings, then by the unit of the registers it delays), and to the mode
 and corner whose hold path through it has the least slack. A buffer that
 delays registers of two units has a row of its own that names both. The table
-is the output of ``make hold-causes`` on run R15 (layout of commit e620b21),
-with 1,071,719.1 um2 of standard-cell area.
+is the output of ``make hold-causes`` on release run R19 (layout of commit
+6f053c6), with 1,072,528.6 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +534,9 @@ with 1,071,719.1 um2 of standard-cell area.
      - Area (um2)
      - Share of cell area
    * - Ports
-     - func ff 28, func tt 11, shift ff 500
+     - func ff 31, func tt 8, shift ff 500
      - 539
-     - 5,078.5
+     - 5,078.6
      - 0.47%
    * - Macros
      - func ff 2
@@ -524,7 +544,7 @@ with 1,071,719.1 um2 of standard-cell area.
      - 7.5
      - 0.00%
    * - Scan
-     - func ff 195, shift ff 97
+     - func ff 210, shift ff 82
      - 292
      - 1,371.3
      - 0.13%
@@ -544,12 +564,12 @@ with 1,071,719.1 um2 of standard-cell area.
      - 40.0
      - 0.00%
    * - Demodulator port (``u_dmd_port``)
-     - func ff 5
+     - shift ff 5
      - 5
      - 20.0
      - 0.00%
    * - Job scheduler (``u_job_sched``)
-     - func ff 1
+     - shift ff 1
      - 1
      - 3.8
      - 0.00%
@@ -570,30 +590,23 @@ inserted it.
 Known limitations and open items
 ================================
 
-* The view checks, the hold buffers and the block's state below come from run
-  R15 (layout of commit e620b21), with views built by ``make views check-views
-  hold-causes`` from the extraction of that run's sign-off. The insertion,
-  reference-pin, power and IR-drop figures elsewhere in these notes are still
-  those of run R13 and were not refreshed on R15. The block is not signed off.
-  The whole sign-off run was stopped by the machine's memory limit before its
-  routing, lvs and drc checks; run alone on the same layout, those three passed.
-  The electrical check found one net over the 0.75 ns slew limit at ss in both
-  modes (0.791 ns at ``load_slew172180/A``), a net behind ``scan_en``; the flow
-  now repairs such nets, but no release layout has been built with that change.
-  Setup and hold pass in both modes at ss, tt and ff.
-* The ``clk_core`` tree misses its targets at ss on run R15. The project's
+* The view checks, the hold buffers and every figure in these notes come from
+  release run R19 (layout of commit 6f053c6), with views built by ``make views
+  check-views hold-causes`` from the extraction of that run's sign-off, which
+  gave SIGNOFF PASS. Setup and hold pass in both modes at ss, tt and ff.
+* The ``clk_core`` tree misses its targets at ss on run R19. The project's
   clock-tree check with the sign-off extraction at ss gives ``clk_core``
-  insertions of 3.036 to 4.158 ns, a skew of 1.123 ns. In shift, ``test_clk``
-  reaches up to 4.195 ns, and the latest insertions of its three trees (core
-  4.195 ns, cpri 3.534 ns, hclk 3.703 ns) lie 0.660 ns apart. The limits are
-  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.597 ns) and ff the
+  insertions of 3.036 to 4.157 ns, a skew of 1.121 ns. In shift, ``test_clk``
+  reaches up to 4.193 ns, and the latest insertions of its three trees (core
+  4.193 ns, cpri 3.534 ns, hclk 3.703 ns) lie 0.659 ns apart. The limits are
+  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.596 ns) and ff the
   trees pass. The ``clk_core`` figures include the SRAM clock pins and are
-  estimates for that reason.
-* The Liberty models at ss differ from the block's own timing by 57 ps (func)
-  and 59 ps (shift) at ``smp_data[12]``, beyond the 50 ps bound of their
-  check, on the pessimistic side.
+  estimates for that reason. Sign-off's timing, which uses these trees, passes.
+* The Liberty model of shift mode at ss differs from the block's own timing by
+  50.03 ps at ``smp_data[0]``, just beyond the 50 ps bound of its check, on the
+  pessimistic side (see view checks).
 * The AHB response to a transfer during the bridge's own reset is in the
-  layouts of runs R12, R13 and R15 but not in that of run R11 (see resets).
+  layouts of runs R12, R13, R15 and R19 but not in that of run R11 (see resets).
 * The SRAM-related figures at ss and ff are estimates from the typical-only
   timing view of the macros (see SRAM timing views).
 * The timing models leave out the exceptions that name a ``-through`` or
@@ -601,6 +614,7 @@ Known limitations and open items
   as recovery checks. Crossings stay inside the block, so your timing of the
   ports is unaffected.
 * Capture is not timed as a mode of its own.
-* The static drop on run R13 (layout of commit 1311d84) is 0.90% of 1.6 V on
-  ``VDD`` and 0.87% on ``VSS``. It was computed from the feed points of the
-  sign-off configuration, not from the chip's grid.
+* The static drop on release run R19 (layout of commit 6f053c6) is 0.90% of
+  1.6 V on ``VDD`` (14.4 mV, at bank 4's SRAM) and 0.87% on ``VSS`` (13.9 mV,
+  at bank 3's SRAM). It was computed from the feed points of the sign-off
+  configuration, not from the chip's grid.
