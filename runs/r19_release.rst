@@ -161,6 +161,22 @@ The clock-tree figures at ss are those of run R15 to within 2 ps, as the tree an
 routing are the same. ``make signoff`` therefore ends with an error, from the own
 clock-tree check alone.
 
+Views
+-----
+
+``make views check-views THREADS=4`` and then ``make hold-causes THREADS=4`` ran in
+the same clone after ``make signoff``, on its extraction. 22 of 23 read-back checks
+passed (``build/views/check_views.log``)::
+
+    check_views: model func ss_100C_1v60: PASS, 406 port slacks compared, largest difference -48 ps at smp_data[0] max, ...
+    check_views: model shift ss_100C_1v60: FAIL, 406 port slacks compared, largest difference -50 ps at smp_data[0] max, ...
+    check_views: 22 passed, 1 failed
+
+The shift model at ss gives 50.03 ps less slack than the flat timing at
+``smp_data[0]`` (bound 50 ps); the cause is in doc/integration.rst (view checks). The
+hold-cause check passed: 963 buffers, 0.65% of standard-cell area (table in the README
+and doc/integration.rst).
+
 What was not run: the bad-input runs of the view checks were not repeated on this
 layout.
 
