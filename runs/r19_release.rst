@@ -183,6 +183,13 @@ layout.
 Release bars
 ------------
 
-``signoff run signoff/edpcch_det.toml --release -j 4 --out build/signoff/release`` was
-started on R19's build at 01:28, after the whole run; it had not ended when this record
-was first written.
+``signoff run signoff/edpcch_det.toml --release -j 4 --out build/signoff/release`` ran on
+R19's build from 01:28 to 02:19, after the whole run, with R19's ``runs/signoff.csv``
+as its record. It gave **SIGNOFF PASS** under the release bars, with the record check
+now judged::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS edpcch_det: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in the whole run (routing at 2,767 s, mutants at 3,037 s).
