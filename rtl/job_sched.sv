@@ -115,9 +115,19 @@ module job_sched #(
   logic [15:0] tick_last;
   logic [7:0]  chip_count;
   logic        enable_q;
+  logic        enable_d;
+  logic        flush_request;
+  logic        drain;
+  logic        drain_round;
   logic        flush;
-
-  assign flush = resync | (enable ^ enable_q);
+  logic [15:0] flush_fc;
+  logic [15:0] hold_fc;
+  logic [13:0] hold_bi;
+  logic [13:0] hold_vc;
+  logic [15:0] hold_tick;
+  logic [7:0]  hold_count;
+  logic [RW-1:0] scan_count;
+  logic          walk_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,14 +135,57 @@ module job_sched #(
       bi_last   <= 14'd0;
       vc_last   <= 14'd0;
       tick_last <= 16'd0;
-      enable_q  <= 1'b0;
     end else begin
-      enable_q <= enable;
       if (chip_valid) begin
         fc_last   <= chip_fc;
         bi_last   <= chip_bi;
         vc_last   <= valid_count;
         tick_last <= tick_last + 16'd1;
+      end
+    end
+  end
+
+  // A re-synchronisation or a change of enable is held until the scan has presented the ready
+  // events of every chip accepted before it; the flush then closes the users. A request that
+  // meets the flush starts a new drain, so no synchronisation is lost.
+  assign flush_request = resync | (enable ^ enable_d);
+  assign flush         = drain_round & ~walk_active & (scan_count == RW'(ROUND - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q    <= 1'b0;
+      enable_d    <= 1'b0;
+      drain       <= 1'b0;
+      drain_round <= 1'b0;
+      flush_fc    <= 16'd0;
+      hold_fc     <= 16'd0;
+      hold_bi     <= 14'd0;
+      hold_vc     <= 14'd0;
+      hold_tick   <= 16'd0;
+      hold_count  <= 8'd0;
+    end else begin
+      enable_d <= enable;
+      if (flush) begin
+        enable_q    <= enable;
+        drain_round <= 1'b0;
+      end else if ((drain || flush_request) && !walk_active && scan_count == '0) begin
+        drain_round <= 1'b1;
+      end
+      if (flush_request && (!drain || flush)) begin
+        drain      <= 1'b1;
+        hold_fc    <= fc_last;
+        hold_bi    <= bi_last;
+        hold_vc    <= vc_last;
+        hold_tick  <= tick_last;
+        hold_count <= chip_count;
+      end else if (flush) begin
+        drain <= 1'b0;
+      end
+      // take K from the event: frame chip 0 at a synchronisation, else the last chip
+      if (resync) begin
+        flush_fc <= chip_fc;
+      end else if (flush_request) begin
+        flush_fc <= fc_last;
       end
     end
   end
@@ -146,13 +199,6 @@ module job_sched #(
   logic [USERS-1:0][15:0] key;
   logic [USERS-1:0][23:0] copy_code;
   logic [USERS-1:0][3:0]  copy_np;
-  logic [USERS-1:0] at_boundary;
-
-  always_comb begin
-    for (int u = 0; u < USERS; u++) begin
-      at_boundary[u] = &(~run[u] | at_last_slot[u]);
-    end
-  end
 
   // store the job table
 
@@ -164,7 +210,6 @@ module job_sched #(
 
   // walk the users and apply commits
 
-  logic          walk_active;
   logic [4:0]    walk_count;
   logic          apply_busy;
   logic [3:0]    apply_count;
@@ -179,11 +224,13 @@ module job_sched #(
 
   logic [USERS-1:0] apply_ready;
   logic [USERS-1:0] apply_mask;
+  logic [USERS-1:0] armed;
+  logic [USERS-1:0][15:0] armed_fc;
 
   // pick the lowest user whose commit can be applied now
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
-      apply_ready[u] = commit_pending[u] & at_boundary[u] & ~(ev_valid & (ev_user == UW'(u)));
+      apply_ready[u] = armed[u] & commit_pending[u] & ~(ev_valid & (ev_user == UW'(u)));
     end
     apply_mask      = apply_ready & ~(apply_ready - USERS'(1));
     apply_pick      = (|apply_ready) & ~apply_busy & ~walk_active & ~flush;
@@ -289,7 +336,7 @@ module job_sched #(
 
   always_ff @(posedge clk) begin
     k1_offset   <= act_off[k_request_user][0];
-    k1_fc       <= fc_last;
+    k1_fc       <= walk_active ? flush_fc : armed_fc[apply_user];
     k2_distance <= k2_sum;
     if (k2_distance[17]) begin
       k3_distance <= 17'(k2_distance + {1'b0, FRAME_CHIPS});
@@ -302,7 +349,6 @@ module job_sched #(
 
   // scan one path a cycle against the last round's chips
 
-  logic [RW-1:0] scan_count;
   logic          scan_latch;
   logic          scan_issue;
   logic [EW-1:0] scan_index;
@@ -328,12 +374,28 @@ module job_sched #(
   assign scan_issue = ~walk_active & (scan_count >= RW'(1)) & (scan_count <= RW'(ENTRIES));
   assign scan_index = EW'(scan_count - RW'(1));
 
-  // take this cycle's chip into the round
-  assign fc_now    = chip_valid ? chip_fc : fc_last;
-  assign bi_now    = chip_valid ? chip_bi : bi_last;
-  assign vc_now    = chip_valid ? valid_count : vc_last;
-  assign tick_now  = chip_valid ? tick_last + 16'd1 : tick_last;
-  assign count_now = (chip_count == 8'hFF) ? chip_count : chip_count + {7'd0, chip_valid};
+  // take this cycle's chip into the round, or close the round at a flush request
+  always_comb begin
+    if (drain) begin
+      fc_now    = hold_fc;
+      bi_now    = hold_bi;
+      vc_now    = hold_vc;
+      tick_now  = hold_tick;
+      count_now = hold_count;
+    end else if (flush_request) begin
+      fc_now    = fc_last;
+      bi_now    = bi_last;
+      vc_now    = vc_last;
+      tick_now  = tick_last;
+      count_now = chip_count;
+    end else begin
+      fc_now    = chip_valid ? chip_fc : fc_last;
+      bi_now    = chip_valid ? chip_bi : bi_last;
+      vc_now    = chip_valid ? valid_count : vc_last;
+      tick_now  = chip_valid ? tick_last + 16'd1 : tick_last;
+      count_now = (chip_count == 8'hFF) ? chip_count : chip_count + {7'd0, chip_valid};
+    end
+  end
 
   assign round_x_raw    = {1'b0, round_fc} - {1'b0, READY_GUARD};
   assign round_base_raw = {1'b0, round_base} - {1'b0, READY_LAG};
@@ -427,6 +489,7 @@ module job_sched #(
   logic [3:0]    s5_slot;
   logic [13:0]   s5_c0;
   logic [15:0]   s5_tick;
+  logic [15:0]   s5_fc;
   logic          s5_window;
   logic [16:0]   s5_shift;
 
@@ -438,6 +501,7 @@ module job_sched #(
   logic [3:0]    s6_slot;
   logic [13:0]   s6_c0;
   logic [15:0]   s6_tick;
+  logic [15:0]   s6_fc;
   logic          s6_window;
   logic [17:0]   s6_base;
 
@@ -450,6 +514,7 @@ module job_sched #(
   logic [2:0]  ev_subframe;
   logic [13:0] ev_c0;
   logic [15:0] ev_tick;
+  logic [15:0] ev_fc;
   logic        ev_window;
   logic [13:0] ev_base;
 
@@ -463,6 +528,7 @@ module job_sched #(
   logic [6:0]    s4_div;
   logic [14:0]   s5_c0_raw;
   logic [13:0]   s5_c0_up;
+  logic [16:0]   s5_fc_raw;
   logic [17:0]   s6_candidate [6];
   logic [13:0]   s7_base;
 
@@ -479,6 +545,7 @@ module job_sched #(
 
   assign s5_c0_raw  = {1'b0, round_base} - {3'd0, s4_late};
   assign s5_c0_up   = 14'(round_base_up - {3'd0, s4_late});
+  assign s5_fc_raw  = {1'b0, round_fc} - {5'd0, s4_late};
 
   // reduce the base into the buffer
   always_comb begin
@@ -593,6 +660,7 @@ module job_sched #(
     s5_slot   <= (s4_quotient == 4'd0) ? 4'd14 : s4_quotient - 4'd1;
     s5_c0     <= s5_c0_raw[14] ? s5_c0_up : s5_c0_raw[13:0];
     s5_tick   <= round_tick - {4'd0, s4_late};
+    s5_fc     <= s5_fc_raw[16] ? 16'(s5_fc_raw + {1'b0, FRAME_CHIPS}) : s5_fc_raw[15:0];
     s5_window <= round_room_ok & (round_room >= {2'd0, s4_late});
     s5_shift  <= {5'd0, s4_late} + s4_spread;
 
@@ -600,6 +668,7 @@ module job_sched #(
     s6_slot   <= s5_slot;
     s6_c0     <= s5_c0;
     s6_tick   <= s5_tick;
+    s6_fc     <= s5_fc;
     s6_window <= s5_window;
     s6_base   <= {4'd0, round_base} - {s5_shift[16], s5_shift};
 
@@ -609,6 +678,7 @@ module job_sched #(
     ev_subframe <= div3(s6_slot);
     ev_c0       <= s6_c0;
     ev_tick     <= s6_tick;
+    ev_fc       <= s6_fc;
     ev_window   <= s6_window;
     ev_base     <= s7_base;
   end
@@ -622,7 +692,7 @@ module job_sched #(
   logic [2:0]    ev_paths;
 
   assign ev_index      = EW'({ev_user, ev_path});
-  assign ev_take       = ev_valid & enable_q & ~flush & ~(apply_busy & (apply_user == ev_user));
+  assign ev_take       = ev_valid & enable_q & ~flush & ~(apply_busy & (apply_user == ev_user)) & ~armed[ev_user];
   assign ev_start      = ev_take & ~ev_running & ev_first;
   assign ev_live       = ev_take & (ev_running | ev_first);
   assign ev_paths      = 3'(act_en[ev_user][0]) + 3'(act_en[ev_user][1]) + 3'(act_en[ev_user][2]) + 3'(act_en[ev_user][3]);
@@ -659,6 +729,82 @@ module job_sched #(
         if (ev_sfslot == 2'd1) begin
           open[ev_user] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // decide when each commit is applied
+
+  logic [USERS-1:0]       tracked;
+  logic [USERS-1:0]       covered;
+  logic [USERS-1:0]       late;
+  logic [USERS-1:0][15:0] commit_tick;
+  logic [USERS-1:0]       new_commit;
+  logic [USERS-1:0]       closing;
+  logic                   round_end;
+  logic [3:0]             ev_path_mask;
+
+  assign round_end    = ~walk_active & (scan_count == RW'(ROUND - 1));
+  assign ev_path_mask = 4'd1 << ev_path;
+
+  // A running user's commit counts only if its write came before the ready chip of the last
+  // slot-2 job, so the chip counts of the write and of the event are compared.
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      new_commit[u] = commit_pending[u] & ~tracked[u] & ~boundary[u];
+      closing[u]    = ev_live & (ev_user == UW'(u)) & (ev_sfslot == 2'd2)
+                    & (&(~run[u] | at_last_slot[u] | ev_path_mask))
+                    & tracked[u] & older(commit_tick[u], ev_tick);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked <= '0;
+      covered <= '0;
+      late    <= '0;
+      armed   <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (flush) begin
+          tracked[u] <= commit_pending[u] & ~boundary[u];
+          armed[u]   <= commit_pending[u] & ~boundary[u];
+          covered[u] <= 1'b0;
+          late[u]    <= 1'b0;
+        end else if ((apply_pick && apply_mask[u]) || !commit_pending[u]) begin
+          tracked[u] <= 1'b0;
+          armed[u]   <= 1'b0;
+          covered[u] <= 1'b0;
+          late[u]    <= 1'b0;
+        end else if (new_commit[u]) begin
+          tracked[u] <= 1'b1;
+          covered[u] <= scan_latch;
+          late[u]    <= drain;
+        end else if (!armed[u]) begin
+          if (scan_latch) begin
+            covered[u] <= 1'b1;
+          end
+          // apply at once when the round that holds the write has found no path running
+          if ((covered[u] && round_end && !(|run[u])) || closing[u]) begin
+            armed[u] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // keep the frame chip that K is chosen from
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < USERS; u++) begin
+      if (flush) begin
+        if (!late[u]) begin
+          armed_fc[u] <= flush_fc;
+        end
+      end else if (new_commit[u]) begin
+        armed_fc[u]    <= fc_last;
+        commit_tick[u] <= tick_last;
+      end else if (!armed[u] && closing[u]) begin
+        armed_fc[u] <= ev_fc;
       end
     end
   end
@@ -893,7 +1039,7 @@ module job_sched #(
   logic [13:0]   rd_c0;
 
   assign stage_request = result_valid & (|result_paths) & result_better & ~lc_busy & ~dispatching
-                       & ~stage_pending & ~rd_stage & ~flush;
+                       & ~stage_pending & ~rd_stage & ~flush & ~drain;
   assign read_index    = stage_pending ? stage_index : drop_index;
 
   // stage the job read in the previous cycle
@@ -902,7 +1048,7 @@ module job_sched #(
 
   assign rd_user   = UW'(rd_index >> 2);
   assign stage_now = rd_stage & table_valid[rd_index] & ~table_drop[rd_index] & ~table_hold[rd_index]
-                   & ~dispatching & ~lc_busy & ~flush;
+                   & ~dispatching & ~lc_busy & ~flush & ~drain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1114,9 +1260,9 @@ module job_sched #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid <= '0;
-    end else if (flush || handshake) begin
+    end else if (flush || handshake || drain) begin
       job_valid <= '0;
-    end else if (!dispatching && staged && staged_ready && !staged_expired && !stage_now) begin
+    end else if (!dispatching && staged && staged_ready && !staged_expired && !stage_now && !drain) begin
       job_valid <= lane_pick;
     end
   end
