@@ -109,6 +109,7 @@ class Detector:
         self.buffer = np.zeros((T.BUFFER_CHIPS, 2, 2), dtype=np.int64)
         self.synced = False
         self.fc = 0
+        self.fc_last = 0
         self.bi = 0
         self.bi_next = 0
         self.written = 0
@@ -125,13 +126,18 @@ class Detector:
     # Host side
     def write(self, t, addr, data):
         if addr == 0x004:
-            self.enable = bool(data & 1)
+            enable = bool(data & 1)
+            if enable != self.enable:
+                self.enable = enable
+                self._flush(t, self.fc_last)
             return
         if addr == 0x00C:
             for u in range(self.user_count):
                 if data >> u & 1:
-                    self.users[u].commit_pending = True
-                    self._try_commit(t, u)
+                    user = self.users[u]
+                    user.commit_pending = True
+                    if not any(user.run):
+                        self._apply(t, u, self.fc_last)
             return
         if addr < USER_BASE:
             return
@@ -176,8 +182,10 @@ class Detector:
         self.written += 1
         self.accepted.append(t)
         self.accepted_bi.append(self.bi)
-        for u, p in self.ready_map.get(self.fc % T.SLOT_CHIPS, ()):
-            self._ready(t, u, p)
+        self.fc_last = self.fc
+        if self.enable:
+            for u, p in self.ready_map.get(self.fc % T.SLOT_CHIPS, ()):
+                self._ready(t, u, p)
         self.fc = (self.fc + 1) % T.FRAME_CHIPS
         self.bi = (self.bi + 1) % T.BUFFER_CHIPS
         self.bi_next = self.bi
@@ -189,29 +197,30 @@ class Detector:
         self.written = 0
         self.synced = True
         self.log.append((t, "writer synchronized at buffer index", self.bi))
+        self._flush(t, 0)
+
+    def _flush(self, t, fc):
         for u, user in enumerate(self.users):
             if user.open is not None:
                 self._issue(user.open, t, error=True)
                 user.open = None
                 self.lost_subframes += 1
-            user.run = [False] * PATHS
-            user.last_slot = [None] * PATHS
-            self._choose_start(u, 0)
+            if user.commit_pending:
+                self._apply(t, u, fc)
+            else:
+                user.run = [False] * PATHS
+                user.last_slot = [None] * PATHS
+                self._choose_start(u, fc)
 
     # Contexts
-    def _try_commit(self, t, u):
+    def _apply(self, t, u, fc):
         user = self.users[u]
-        if not user.commit_pending:
-            return
-        running = [p for p in range(PATHS) if user.run[p]]
-        if running and not all(user.last_slot[p] % 3 == 2 for p in running):
-            return
         user.active = user.shadow.clone()
         user.commit_pending = False
         user.run = [False] * PATHS
         user.last_slot = [None] * PATHS
-        self.log.append((t, "commit applied for user", u, "at fc", self.fc))
-        self._choose_start(u, self.fc)
+        self.log.append((t, "commit applied for user", u, "at fc", fc))
+        self._choose_start(u, fc)
         self._rebuild_ready_map()
 
     def _choose_start(self, u, fc):
@@ -279,8 +288,10 @@ class Detector:
         if len(sub.jobs) == sub.expected:
             self._issue(sub, t, error=sub.error)
             user.open = None
-        if slot % 3 == 2:
-            self._try_commit(t, u)
+        # Apply a commit at the last running path's slot 3k+2 event only
+        running = [q for q in range(PATHS) if user.run[q]]
+        if user.commit_pending and all(user.last_slot[q] % 3 == 2 for q in running):
+            self._apply(t, u, self.fc)
 
     def _issue(self, sub, t, error):
         sb, nsum = receiver.combine(sub.contributions)

@@ -329,15 +329,143 @@ def timing_problems():
 
     # Two new paths at 5110 and 5130, committed at frame chip 7680, start
     # in the same subframe.
-    det = D.Detector(4)
-    det.synced = True
-    det.fc = 7680
-    ctx = D.Context(5, 4, 0, [1, 1, 0, 0], [5110, 5130, 0, 0])
-    for addr, data in ctx.writes(0):
-        det.write(0, addr, data)
-    det.write(0, 0x00C, 1)
+    det = TimedDetector()
+    det.run_to(7680)
+    det.program(0, D.Context(5, 4, 0, [1, 1, 0, 0], [5110, 5130, 0, 0]))
     if det.users[0].start_k != 1:
         problems.append(f"start subframe {det.users[0].start_k}, expected 1")
+    return problems
+
+
+LEAD = 100
+
+
+class TimedDetector(D.Detector):
+    """A detector fed with empty chips, frame chip 0 at stream index LEAD."""
+
+    def __init__(self):
+        super().__init__(4)
+        self.index = 0
+        self.write(0, 0x004, 1)
+
+    def run_to(self, fc):
+        """Accept chips up to frame chip fc of the first frame."""
+        while self.index <= LEAD + fc:
+            self.chip(self.index, 0, int(self.index == LEAD))
+            self.index += 1
+
+    def program(self, user, ctx):
+        for addr, data in ctx.writes(user):
+            self.write(self.index, addr, data)
+        self.write(self.index, 0x00C, 1 << user)
+
+    def subframes(self):
+        return [(r.user, r.subframe, r.error) for r in self.results]
+
+
+def running_detector(offset=300, thr=100):
+    """One user with one path, committed before the frame pulse."""
+    det = TimedDetector()
+    det.program(0, D.Context(5, 3, thr, [1, 0, 0, 0], [offset, 0, 0, 0]))
+    return det
+
+
+def commit_between_problems():
+    """A running user's commit waits for the next slot-2 ready event."""
+    problems = []
+
+    # Write between subframe 0's close (8044) and subframe 1's slot-0 event
+    det = running_detector()
+    det.run_to(8100)
+    det.write(det.index, 0x408, 200)
+    det.write(det.index, 0x00C, 1)
+    if not det.users[0].commit_pending:
+        problems.append("commit written between subframes applied at once")
+    det.run_to(15723)
+    if not det.users[0].commit_pending:
+        problems.append("commit applied before subframe 1 closed")
+    det.run_to(15724)
+    if det.users[0].commit_pending or det.users[0].start_k != 3:
+        problems.append(f"after subframe 1 closed: pending {det.users[0].commit_pending}, "
+                        f"start subframe {det.users[0].start_k}, expected 3")
+    if det.subframes() != [(0, 0, 0), (0, 1, 0)] or det.results[-1].thr != 100:
+        problems.append(f"results {det.subframes()}, expected subframes 0 and 1 at threshold 100")
+
+    # Write before the close, applied at it, K from the ready chip 8044
+    det = running_detector()
+    det.run_to(8000)
+    det.write(det.index, 0x00C, 1)
+    det.run_to(8044)
+    if det.users[0].commit_pending or det.users[0].start_k != 2:
+        problems.append(f"commit pending at the close: start subframe {det.users[0].start_k}, "
+                        "expected 2")
+    return problems
+
+
+def start_at_write_problems():
+    """At a write, K is taken from the frame chip of the last accepted chip."""
+    problems = []
+    det = TimedDetector()
+    det.run_to(1000)
+    det.program(0, D.Context(5, 3, 0, [1, 0, 0, 0], [1256, 0, 0, 0]))
+    det.program(1, D.Context(6, 3, 0, [1, 0, 0, 0], [1255, 0, 0, 0]))
+    got = (det.users[0].start_k, det.users[1].start_k)
+    if got != (0, 1):
+        problems.append(f"start subframes {got} at 256 and 255 chips, expected (0, 1)")
+    return problems
+
+
+def resync_commit_problems():
+    """A commit pending at a re-synchronisation is applied there, K from frame chip 0."""
+    problems = []
+    det = running_detector()
+    det.run_to(4000)
+    det.write(det.index, 0x410, (1 << 31) | 500)
+    det.write(det.index, 0x00C, 1)
+    det.run_to(4999)
+    det.chip(det.index, 0, 1)
+    user = det.users[0]
+    if user.commit_pending or user.active.offsets[0] != 500 or user.start_k != 0:
+        problems.append(f"after the re-synchronisation: pending {user.commit_pending}, "
+                        f"offset {user.active.offsets[0]}, start subframe {user.start_k}")
+    if det.subframes() != [(0, 0, 1)] or det.lost_subframes != 1:
+        problems.append(f"results {det.subframes()}, lost {det.lost_subframes}, "
+                        "expected one error result for subframe 0")
+    return problems
+
+
+def enable_problems():
+    """An enable change flushes the users, and no job is queued while enable is 0."""
+    problems = []
+    det = running_detector()
+    det.run_to(3990)
+    det.write(det.index, 0x410, (1 << 31) | 700)
+    det.write(det.index, 0x00C, 1)
+    det.run_to(4000)
+
+    # Clear enable with subframe 0 open and the commit pending
+    det.write(det.index, 0x004, 0)
+    user = det.users[0]
+    if det.subframes() != [(0, 0, 1)] or det.lost_subframes != 1:
+        problems.append(f"at the clear: results {det.subframes()}, lost {det.lost_subframes}")
+    if user.commit_pending or user.active.offsets[0] != 700 or user.start_k != 1:
+        problems.append(f"at the clear: pending {user.commit_pending}, offset "
+                        f"{user.active.offsets[0]}, start subframe {user.start_k}, expected 1")
+
+    # Stay idle past the slot-0 event of subframe 1 at 11004
+    jobs = len(det.jobs)
+    det.run_to(12000)
+    if len(det.jobs) != jobs:
+        problems.append(f"{len(det.jobs) - jobs} jobs queued while enable was 0")
+
+    # Set enable at 12000, so the user restarts at subframe 2 (16060)
+    det.write(det.index, 0x004, 1)
+    if user.start_k != 2:
+        problems.append(f"at the set: start subframe {user.start_k}, expected 2")
+    det.run_to(16060 + T.SLOT_CHIPS + T.READY_GUARD)
+    slots = [(job.slot, job.t_ready - LEAD) for job in det.jobs[jobs:]]
+    if slots != [(6, 18684)]:
+        problems.append(f"jobs after the set {slots}, expected slot 6 at frame chip 18684")
     return problems
 
 
@@ -362,6 +490,10 @@ def main():
     check("lane soft values", lane_problems())
     check("subframe decode", subframe_problems())
     check("timing rules", timing_problems())
+    check("commit of a running user between subframes", commit_between_problems())
+    check("start subframe from the last accepted chip", start_at_write_problems())
+    check("commit pending at a re-synchronisation", resync_commit_problems())
+    check("enable changes", enable_problems())
     check("result expiry chip", expiry_problems())
     check("result expiry when the count has wrapped", wrap_problems())
 
