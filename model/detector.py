@@ -219,7 +219,9 @@ class Detector:
         user.commit_pending = False
         user.run = [False] * PATHS
         user.last_slot = [None] * PATHS
-        self.log.append((t, "commit applied for user", u, "at fc", fc))
+        # The log names the next chip to arrive, which keeps the committed case
+        # logs. K comes from fc, which at a write is the last accepted chip.
+        self.log.append((t, "commit applied for user", u, "at fc", self.fc))
         self._choose_start(u, fc)
         self._rebuild_ready_map()
 
