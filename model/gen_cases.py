@@ -87,6 +87,8 @@ class Case:
         self.user_thr = {}
         self.slot_extra = []
         self.slot_missing = []
+        self.resyncs = []
+        self.changes = []
 
     # Clock arithmetic
     @property
@@ -133,8 +135,12 @@ class Case:
         user = (act["addr"] - D.USER_BASE) // D.USER_STRIDE
         return self.user_thr.get(user, self.thr)
 
-    def action(self, op, chip, addr=0, data=0):
-        self.actions.append({"op": op, "chip": chip, "addr": addr, "data": data})
+    def action(self, op, chip, addr=0, data=0, lag=None):
+        act = {"op": op, "chip": chip, "addr": addr, "data": data}
+        # A timed action gives the largest delay at which its outcome still holds.
+        if lag is not None:
+            act["lag"] = lag
+        self.actions.append(act)
 
     def program(self, chip, users, contexts=None, enable=True):
         contexts = contexts or self.contexts
@@ -174,6 +180,10 @@ def stream_words(case, samples):
     words = []
     for index in range(case.chips):
         t = case.t_abs(index)
+        # Frame and slot pulses follow a re-synchronisation from its chip on
+        moved = [r for r in case.resyncs if r <= index]
+        if moved:
+            t = index - moved[-1]
         frame = int(t % T.FRAME_CHIPS == 0)
         slot = int(t % T.SLOT_CHIPS == 0)
         if index in case.slot_extra:
@@ -222,7 +232,8 @@ def run_model(case, words, lag=0):
     for act in actions:
         # A cpri reset is placed exactly on its chip by the testbench rule.
         exact = act["chip"] == 0 or (act["op"] == OP_RESET and act["data"] & 3 == DOMAIN_CPRI)
-        by_chip.setdefault(act["chip"] + (0 if exact else lag), []).append(act)
+        shift = 0 if exact else min(lag, act.get("lag", lag))
+        by_chip.setdefault(act["chip"] + shift, []).append(act)
     stalls = []
     resets = []
     lost_until = -1
@@ -396,7 +407,8 @@ def dtx_margins(case, det):
     sent = []
     silent = []
     for res in det.results:
-        if res.error or res.may_error:
+        # A threshold of 0 makes no DTX decision, so it has no margin
+        if res.error or res.may_error or res.thr == 0:
             continue
         margin = 10 * math.log10(max(res.decoded["score"] ** 2 << 8, 1)
                                  / max(res.thr * res.nsum, 1))
@@ -500,10 +512,12 @@ def write_case(case, words, det, differs, low, high):
         paths = " ".join(f"{'on ' if e else 'off'}{o:6d}" for e, o in zip(ctx.enables, ctx.offsets))
         thr = case.thr_of({"addr": D.USER_BASE + D.USER_STRIDE * u + 8})
         meta.append(f"{u:4d}  {ctx.code:06x}  {ctx.np_count:2d}  {thr:5d}  {paths}")
-    for u in sorted(getattr(case, "contexts_after", {})):
-        ctx = case.contexts_after[u]
-        paths = " ".join(f"{'on ' if e else 'off'}{o:6d}" for e, o in zip(ctx.enables, ctx.offsets))
-        meta.append(f"{u:4d}  {ctx.code:06x}  {ctx.np_count:2d}  after the change  {paths}")
+    for k, (chip, contexts) in enumerate(case.changes):
+        label = "after the change" if len(case.changes) == 1 else f"after change {k + 1}"
+        for u in sorted(contexts):
+            ctx = contexts[u]
+            paths = " ".join(f"{'on ' if e else 'off'}{o:6d}" for e, o in zip(ctx.enables, ctx.offsets))
+            meta.append(f"{u:4d}  {ctx.code:06x}  {ctx.np_count:2d}  {label}  {paths}")
     meta.append("")
     meta.append("Model log:")
     for entry in det.log:
@@ -872,8 +886,7 @@ every path starts in it.
     # User 0 keeps its path-0 offset, so its first new subframe starts two
     # subframes after its first one.
     case.last_ready = case.pre_roll + 400 + 2 * T.SUBFRAME_CHIPS + T.SUBFRAME_CHIPS + T.READY_GUARD
-    case.new_contexts = new_ctx
-    case.change_chip = chip
+    case.changes = [(chip, new_ctx)]
     end_reads(case)
     return case
 
@@ -884,27 +897,27 @@ def apply_context_epochs(case, words):
     case.thr = 0
     det = run_model(case, words)
     case.thr = None
-    applied = {}
+    applications = {}
     for entry in det.log:
-        if entry[1] == "commit applied for user" and entry[0] >= case.change_chip:
-            applied.setdefault(entry[2], entry[0])
-    for u, ctx in case.new_contexts.items():
-        ue = case.ues[u]
-        old = ue.epochs[0]
-        old_paths = {p.offset: p for p in old.paths}
-        paths = []
-        for p in range(D.PATHS):
-            if ctx.enables[p]:
-                delay = path_delay(ctx.offsets, p)
-                keep = old_paths.get(delay)
-                gains = keep.gains if keep else case.random_gains(case.amps[u])
-                paths.append(TX.Path(delay, gains))
-        start = case.t_abs(applied[u])
-        ue.epochs = [old, TX.Epoch(start, ctx.np_count, paths)]
-        case.notes.append(f"user {u} commit applied at stream chip {applied[u]}")
-    # Later subframes are checked against the new context, so the meta table
-    # shows it.
-    case.contexts_after = case.new_contexts
+        if entry[1] == "commit applied for user":
+            applications.setdefault(entry[2], []).append(entry[0])
+    for chip, contexts in case.changes:
+        for u, ctx in contexts.items():
+            applied = [t for t in applications.get(u, ()) if t >= chip]
+            if not applied:
+                raise SystemExit(f"gen_cases: {case.name}: user {u} commit of chip {chip} never applied")
+            ue = case.ues[u]
+            old = ue.epochs[-1]
+            old_paths = {p.offset: p for p in old.paths}
+            paths = []
+            for p in range(D.PATHS):
+                if ctx.enables[p]:
+                    delay = path_delay(ctx.offsets, p)
+                    keep = old_paths.get(delay)
+                    gains = keep.gains if keep else case.random_gains(case.amps[u])
+                    paths.append(TX.Path(delay, gains))
+            ue.epochs = ue.epochs + [TX.Epoch(case.t_abs(applied[0]), ctx.np_count, paths)]
+            case.notes.append(f"user {u} commit applied at stream chip {applied[0]}")
 
 
 def reset_traffic(case):
@@ -1159,6 +1172,179 @@ to fit, and the twelfth user's subframe to be overwritten before its turn.
     return case
 
 
+def ready_fc(offset, slot):
+    """Frame chip of the ready event of a path's job of slot 0 to 14."""
+    return (offset + T.SLOT_CHIPS * (slot + 1) + T.READY_GUARD) % T.FRAME_CHIPS
+
+
+def case_commit_between(lanes):
+    offset = 300
+    close = ready_fc(offset, 2)
+    delays = [50, 300, 1200, 2200]
+    case = Case("commit_between", f"""
+Commits of running users written between two subframes. Users 0 to 3 run one
+path each at offset {offset} with eight pilots, at a chip gap of 8. Subframe 0
+closes at its slot-2 ready event, frame chip {close}. Users 0 to 3 then get
+a USER_THR of 0 and their COMMIT bit {", ".join(str(d) for d in delays)} chips
+after the close, in that order, all before subframe 1's slot-0 ready event at
+{ready_fc(offset, 3)}. Each commit stays pending until subframe 1 closes at
+{ready_fc(offset, 5)}. COMMIT is read 64 chips after each write and must show
+every commit written so far, and reads 0 after that close. Subframe 1 gives
+its result with the old threshold and base, subframe 2 gives none, and
+subframe 3 is the first under the new context. The UEs send in subframe 0
+only, so subframe 1 is DTX under the old threshold. The new threshold is 0,
+which never gives DTX, so subframe 3 carries the word decoded from noise, and
+decode_differs lists it.
+""", lanes, gap=8, chips=0, pre_roll=256, sigma=1.0, seed=27)
+    users = range(len(delays))
+    for u in users:
+        case.add_user(u, int(case.rng.integers(1 << 24)), 8, [offset], amp=0.6,
+                      dtx=tuple(range(16, 40)))
+    case.program(0, users)
+    case.allow_decode_differs = True
+
+    # Write each user's change after the close, then read COMMIT back
+    mask = 0
+    for u, delay in zip(users, delays):
+        chip = case.index_of_fc(close + delay)
+        base = D.USER_BASE + D.USER_STRIDE * u
+        case.action(OP_WRITE, chip, base + 0x08, 0)
+        case.action(OP_WRITE, chip, REG_COMMIT, 1 << u)
+        mask |= 1 << u
+        case.action(OP_READ, chip + 64, REG_COMMIT, mask)
+    applied_after = case.index_of_fc(ready_fc(offset, 5))
+    case.action(OP_READ, applied_after + 256, REG_COMMIT, 0)
+    case.last_ready = case.index_of_fc(ready_fc(offset, 11))
+    end_reads(case)
+
+    def finish(det):
+        # Check the subframes and thresholds that the case stands for
+        for u in users:
+            got = [(r.subframe, r.decoded["dtx"]) for r in det.results if r.user == u]
+            if got != [(0, 0), (1, 1), (3, 0)]:
+                raise SystemExit(f"gen_cases: commit_between: user {u} gives (subframe, dtx) {got}")
+            applied = [e[0] for e in det.log if e[1] == "commit applied for user" and e[2] == u]
+            if applied[-1] != applied_after:
+                raise SystemExit(f"gen_cases: commit_between: user {u} commit applied at {applied[-1]}")
+    case.finish = finish
+    return case
+
+
+def case_start_chip(lanes):
+    users = 4 * lanes
+    last = users - 1
+    sync_offsets = {u: 256 + 2 * (last - u) for u in range(users)}
+    closes = {u: ready_fc(sync_offsets[u], 5) for u in range(users)}
+    close_offsets = {u: closes[u] + 256 + 2 * (last - u) for u in range(users)}
+    once_fc = 24200
+    once_offset = once_fc + 259
+    case = Case("start_chip", f"""
+Start subframe K chosen from the frame chip that the rule names, for
+{users} users with one path and eight pilots each, at a chip gap of 8. Every
+user must start at subframe 0 of its path-0 offset three times:
+
+1. At the first synchronisation. The users are committed and enabled before
+   the first frame pulse, at offsets 256 + 2 ({last} - u), so user {last}
+   starts exactly 256 chips after frame chip 0.
+2. At a close. In subframe 1 every user gets offset c + 256 + 2 ({last} - u),
+   with c the frame chip of its own slot-2 ready event, and one COMMIT write
+   for all. Subframe 1 gives its result with the old offset.
+3. At once. The users are turned idle by a commit with path 0 off, applied at
+   the close of the subframe that step 2 started. Then every user gets offset
+   {once_offset} and one COMMIT write for all follows with the last accepted
+   chip at frame chip {once_fc}, 259 chips ahead.
+
+A user that takes K from a later frame chip starts at subframe 1 instead.
+The generator checks the writes of step 3 with every one up to 3 chips late,
+not 1,024, because the offsets that they commit lie only 259 chips ahead.
+""", lanes, gap=8, chips=0, pre_roll=512 if users <= 12 else 1024, sigma=0.5, seed=28)
+    level = 0.5 * math.sqrt(16 / users)
+    for u in range(users):
+        case.add_user(u, int(case.rng.integers(1 << 24)), 8, [sync_offsets[u]], amp=level)
+    case.program(0, range(users))
+    mask = (1 << users) - 1
+
+    # Change every user's offset inside subframe 1
+    chip = case.index_of_fc(12000)
+    contexts = {}
+    for u in range(users):
+        contexts[u] = case.contexts[u].clone()
+        contexts[u].offsets = [close_offsets[u], 0, 0, 0]
+        case.action(OP_WRITE, chip, D.USER_BASE + D.USER_STRIDE * u + 0x10,
+                    (1 << 31) | close_offsets[u])
+    case.action(OP_WRITE, chip, REG_COMMIT, mask)
+    case.changes.append((chip, contexts))
+
+    # Turn every user idle at the close of its first subframe on the new offset
+    chip = case.index_of_fc(20000)
+    contexts = {}
+    for u in range(users):
+        contexts[u] = case.contexts[u].clone()
+        contexts[u].offsets = [close_offsets[u], 0, 0, 0]
+        contexts[u].enables = [0, 0, 0, 0]
+        case.action(OP_WRITE, chip, D.USER_BASE + D.USER_STRIDE * u + 0x10, close_offsets[u])
+    case.action(OP_WRITE, chip, REG_COMMIT, mask)
+    case.changes.append((chip, contexts))
+
+    # Set up the idle users, then commit them alone once frame chip once_fc is in.
+    # The testbench keeps the order of actions, so the writes are checked with
+    # the commit's lag.
+    chip = case.index_of_fc(once_fc - 200)
+    contexts = {}
+    for u in range(users):
+        contexts[u] = case.contexts[u].clone()
+        contexts[u].offsets = [once_offset, 0, 0, 0]
+        case.action(OP_WRITE, chip, D.USER_BASE + D.USER_STRIDE * u + 0x10, (1 << 31) | once_offset,
+                    lag=3)
+    chip = case.index_of_fc(once_fc) + 1
+    case.action(OP_WRITE, chip, REG_COMMIT, mask, lag=3)
+    case.changes.append((chip, contexts))
+    case.last_ready = case.index_of_fc(ready_fc(once_offset, 2))
+    end_reads(case)
+
+    def finish(det):
+        # Check that every user starts at subframe 0 each time
+        for u in range(users):
+            got = [r.subframe for r in det.results if r.user == u]
+            if got != [0, 1, 0, 0] or any(r.error for r in det.results if r.user == u):
+                raise SystemExit(f"gen_cases: start_chip: user {u} gives subframes {got}")
+    case.finish = finish
+    return case
+
+
+def case_resync_open(lanes):
+    offsets = [300, 293, 265]
+    opened = [ready_fc(o, 3) for o in offsets]
+    pulse_fc = opened[0] + 1
+    case = Case("resync_open", f"""
+Re-synchronisation just after a subframe opens. Users 0 to 2 run one path each
+at offsets {", ".join(str(o) for o in offsets)} with eight pilots, at a chip gap of 8.
+Subframe 1 opens at its slot-0 ready event, frame chips
+{", ".join(str(c) for c in opened)}. The next chip, frame chip {pulse_fc}, carries a
+frame pulse, so the writer re-synchronises {", ".join(str(pulse_fc - c) for c in opened)} chips after those
+ready chips. Each user gets one error result for subframe 1 with its base, and
+LOST_SUBFRAMES reads 3. Frame and slot pulses follow the new frame count from
+the pulse on, and the stream ends before any user's next job becomes ready.
+""", lanes, gap=8, chips=0, pre_roll=256, sigma=0.5, seed=29)
+    for u, offset in enumerate(offsets):
+        case.add_user(u, int(case.rng.integers(1 << 24)), 8, [offset], amp=0.6)
+    case.program(0, range(len(offsets)))
+    case.resyncs = [case.index_of_fc(pulse_fc)]
+    case.last_ready = case.resyncs[0]
+
+    def finish(det):
+        # Check one error result per user at the pulse
+        for u in range(len(offsets)):
+            got = [(r.subframe, r.error) for r in det.results if r.user == u]
+            if got != [(0, 0), (1, 1)]:
+                raise SystemExit(f"gen_cases: resync_open: user {u} gives (subframe, error) {got}")
+        if any(j.t_ready > case.resyncs[0] for j in det.jobs):
+            raise SystemExit("gen_cases: resync_open: a job becomes ready after the pulse")
+        end_reads(case, lost=det.lost_subframes)
+    case.finish = finish
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "frames4": case_frames4,
@@ -1174,12 +1360,15 @@ CASES = {
     "subframes": case_subframes,
     "frames4_long": case_frames4_long,
     "aligned": case_aligned,
+    "commit_between": case_commit_between,
+    "start_chip": case_start_chip,
+    "resync_open": case_resync_open,
 }
 
 
 def build_case(name, lanes):
     case = CASES[name](lanes)
-    if name == "ctxchange":
+    if case.changes:
         case.chips = case.last_ready + 4000
         samples = make_samples(case)
         apply_context_epochs(case, stream_words(case, samples))
