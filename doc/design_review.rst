@@ -85,8 +85,9 @@ First review
      - Shadow copy and per-user commit bit, applied at the user's subframe
        boundary once every old job is queued. Each job copies its fields when
        ready. (Completed by SR-1 and SR-2.)
-     - ``ctxchange``. Unit bench ``sched`` (commit of a live user, random
-       commits)
+     - ``ctxchange``, ``commit_between`` (commits written between two
+       subframes wait for the next close). Unit bench ``sched`` (commit of a
+       live user, random commits)
    * - DR-6
      - high
      - The reset synchronisers were scan flops, so a 0 shifted into one cleared
@@ -170,7 +171,9 @@ Second review
      - One start subframe K per commit. Every path starts at slot 0 of K with
        its slot index taken from its new offset.
      - ``ctxchange`` (a path added to an idle user, an offset moved earlier by
-       more than a slot across frame chip 0). Unit bench ``sched``
+       more than a slot across frame chip 0), ``start_chip`` (K from frame
+       chip 0 at a synchronisation, from the ready chip at a close and from
+       the last accepted chip at a commit at once). Unit bench ``sched``
    * - SR-3
      - high
      - An asynchronous clear of one FIFO side changed the other domain's inputs
@@ -207,7 +210,8 @@ Second review
        subframe gives one error result, and users restart at a start subframe.
      - ``reset_cpri`` (reset at frame chip 14,500 with both users' second
        subframe open, one error result each, recovery at subframe 0 of the
-       next frame). Unit benches ``buf_writer`` (unexpected frame pulses at an
+       next frame), ``resync_open`` (a frame pulse one chip after a slot-0
+       ready chip). Unit benches ``buf_writer`` (unexpected frame pulses at an
        odd and an even index) and ``sched`` (re-synchronisation)
 
 
