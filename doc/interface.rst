@@ -273,8 +273,9 @@ Results, south edge
      - 1
      - clk_core
      - a job of this subframe was dropped, the subframe was cut by a
-       re-synchronisation, or its first chip was overwritten before the
-       result was taken. Only user, subframe and base are meaningful
+       re-synchronisation or a change of CTRL.enable, or its first chip was
+       overwritten before the result was taken. Only user, subframe and base
+       are meaningful
      - -0.4, 5.2
 
 AHB-Lite slave, west edge
@@ -357,10 +358,13 @@ The scan ports are timed only in shift, against ``test_clk``.
 Samples
 =======
 
-The front end presents at most one chip per ``clk_cpri`` cycle, with
-``smp_valid`` high for that cycle. The nominal rate is one chip every 16 cycles.
-There is no back-pressure. The sample FIFO cannot fill, because its core side
-takes an entry in every ``clk_core`` cycle.
+The front end presents one chip at a time, with ``smp_valid`` high for one
+``clk_cpri`` cycle. The nominal rate is one chip every 16 cycles. Chips must
+come at most one every 10 cycles (1.6 times the nominal rate), and this document
+holds up to that rate. There is no back-pressure. The sample FIFO cannot fill
+even at one chip a cycle, because its core side takes an entry in every
+``clk_core`` cycle, but above the limit the lanes and the decoder can fall
+behind under load, and results can then be lost.
 
 The writer writes nothing until it is synchronised. It synchronises on the first
 chip that carries ``smp_frame`` after a core or cpri reset, and that chip is
@@ -369,7 +373,8 @@ frame pulse changes nothing. A frame pulse on any chip other than the expected
 frame chip 0 re-synchronises the writer, with the same effect as the end of a
 cpri reset (see resets below). A slot pulse on a chip that is not a slot
 boundary of the frame count increments SLOT_ERRORS and has no other effect, and
-a missing slot pulse is not counted.
+a missing slot pulse is not counted. Slot pulses are ignored until the writer is
+synchronised.
 
 
 Demodulator read port
@@ -399,7 +404,9 @@ always wins it. The outcomes are these:
        between edges N+1 and N+2, so no read is accepted at N+2, and a read
        accepted at N+1 also returns one cycle late, which keeps the order.
        Reads accepted from N+3 on return after five cycles again unless they
-       meet a write themselves.
+       meet a write themselves. Each collision delays the colliding read and
+       every read accepted behind it by one more cycle and takes
+       ``dmd_rd_ready`` low for one cycle, so delays add.
    * - Read and write to the same word in one port-0 cycle
      - The write goes first. The read waits one cycle as above and returns the
        new data.
@@ -491,7 +498,7 @@ register lives in the core domain and is reached through the command FIFO.
      - CTRL
      - RW
      - 0
-     - [0] enable: jobs are queued only while it is 1
+     - [0] enable: jobs are queued and subframes opened only while it is 1
    * - 0x008
      - STATUS
      - RO
@@ -518,7 +525,8 @@ register lives in the core domain and is reached through the command FIFO.
      - LOST_SUBFRAMES
      - RO, write clears
      - 0
-     - [15:0] open subframes closed by a re-synchronisation, saturating
+     - [15:0] open subframes closed by a re-synchronisation or a change of
+       CTRL.enable, counted as each error result is decoded, saturating
    * - 0x01C
      - SLOT_ERRORS
      - RO, write clears
@@ -567,13 +575,18 @@ You must write N_p from 3 to 8 and offsets below 38,400, and keep the enabled
 paths of one user within 256 chips of each other. Other values give undefined
 results but do not disturb other users.
 
-CTRL.enable gates the queueing of new jobs. Set it once after you configure the
-users. Clearing it while users run leaves their open subframes without jobs,
-and the results of those subframes are undefined.
+Set CTRL.enable once, after you configure the users. Each change of CTRL.enable
+acts on the users as a writer re-synchronisation does: queued jobs are
+discarded, each user with an open subframe gets one error result for it, counted
+in LOST_SUBFRAMES, and every user restarts at a new start subframe K, chosen
+from the frame chip at which the write is executed (see context changes). After
+you set the bit, a subframe that began before K therefore gives no result, even
+when all its jobs would become ready after the write, and clearing the bit
+counts every open subframe in LOST_SUBFRAMES.
 
-A write to ID or STATUS is ignored and answered OKAY. Any write to a counter
-clears it, whatever the data. An event in the cycle of the clearing write is
-counted after the clear, so the counter then reads 1.
+A write to ID or STATUS is ignored. Any write to a counter clears it, whatever
+the data. An event in the cycle of the clearing write is counted after the
+clear, so the counter then reads 1.
 
 
 AHB transfers
@@ -615,7 +628,8 @@ OKAY, also while ``hresetn`` is low from the edge given under resets.
      - ERROR
    * - Read waiting for the core when the bridge sees the core reset
      - ERROR
-   * - Write to ID or STATUS
+   * - Write to ID, or to STATUS while the bridge does not see the core in
+       reset
      - OKAY, ignored
    * - Write to COMMIT with bits set at or above USERS
      - OKAY, those bits ignored
@@ -632,7 +646,9 @@ shadow copy, at the user's next subframe boundary:
   all its paths were off).
 * Otherwise in the cycle after the last running path's slot 3k+2 job has become
   ready, when every job of the old subframe is already queued with its own copy
-  of the old fields.
+  of the old fields. A commit written after that ready event, while the paths
+  still run between two subframes, waits for the last slot-2 ready event of the
+  next subframe.
 
 The shadow copy is read in the cycle of the application, so a shadow write that
 lands before then is included. Wait until the commit bit reads 0 before you
@@ -644,11 +660,14 @@ pending has no further effect.
 
 At the application all of the user's paths stop, and one start subframe K is
 chosen: the first subframe whose start chip (off_0 + 7,680 K) mod 38,400 lies at
-least 256 chips after the current frame chip, with off_0 the new path-0 offset
-(the reference even when path 0 is off). Every enabled path starts at its own
-slot 0 of subframe K, with its slot index taken from its new offset. The user's
-first result under the new context is therefore subframe K, and subframes
-between the old one and K give no result.
+least 256 chips after the frame chip of the event, with off_0 the new path-0
+offset (the reference even when path 0 is off). That frame chip is the current
+one (that of the last chip the writer has accepted) when the COMMIT write or the
+change of CTRL.enable is executed, the ready chip of the last slot-2 job at a
+subframe boundary, and frame chip 0 at a writer synchronisation. Every enabled
+path starts at its own slot 0 of subframe K, with its slot index taken from its
+new offset. The user's first result under the new context is therefore subframe
+K, and subframes between the old one and K give no result.
 
 The activation time of a commit follows from this rule:
 
@@ -658,7 +677,7 @@ The activation time of a commit follows from this rule:
 * A running user is active from the subframe after next, so one subframe gives
   no result. The commit is applied only after the last path's slot-2 job has
   become ready, 64 chips after that path's subframe ended, and K must begin at
-  least 256 chips after the application. When the path-0 offset lies within
+  least 256 chips after that ready chip. When the path-0 offset lies within
   256 chips of the running paths, as it does whenever path 0 runs, the next
   subframe therefore starts too early to be K, also when the offsets do not
   change.
@@ -666,6 +685,20 @@ The activation time of a commit follows from this rule:
 The old subframe finishes with the path set, threshold and base that were
 latched at its first slot-0 ready event, so its result is the same as if no
 commit had been written.
+
+A commit that is pending at a re-synchronisation or a change of CTRL.enable is
+applied there.
+
+Applications are made one user every 13 ``clk_core`` cycles, lowest user number
+first. Two cycles after an application starts, the active context is loaded and
+the user's commit bit clears, and STATUS[1] reads 1 while any commit bit is set.
+A commit to a user with no running path is applied once the scan round that
+holds the COMMIT write has ended, so its bit clears at most 13 n + 2 x (4 x
+USERS + 11) cycles after the write is executed, with n the number of users
+applied before it (261 cycles for 12 users committed by one write). After a
+re-synchronisation or a change of CTRL.enable, the scheduler first scans the
+chips accepted before it, for up to two scan rounds of 4 x USERS + 10 cycles,
+and then walks the users for USERS + 6 cycles before it applies a commit.
 
 Example: a path is added to a live user
   Paths 0 to 2 run at offsets 0, 50 and 100, and path 3 is off with offset 0.
@@ -703,31 +736,36 @@ Read window
 
 Once a result is offered, you must read the subframe before the writer
 overwrites it. A word is overwritten 10,240 chips after it was written, and a
-read that begins at the subframe's earliest word and takes one word at least
-every 40 cycles stays ahead of the writer.
+read that begins at the subframe's earliest word and takes one word at least as
+often as the writer writes one (every two chips, 40 cycles at the nominal rate)
+stays ahead of the writer.
 
 ===========================================================  ===========
-Full aligned load (all users on one frame offset)            Chips
+Full aligned load (all users on one frame offset), nominal   Chips
 ===========================================================  ===========
 Buffer length                                                10,240
 Subframe                                                     -7,680
 Guard before a slot-2 job is ready                           -64
 Path spread                                                  -256
 Latest slot-2 ready event to overwrite of the first chip     2,240
-Last job start, 15 x 116.4                                   -1,746
-Last job                                                     -116
-Window after the last result                                 about 380
+Last job start (specification, load)                         -1,767
+Last job, 2,342 cycles                                       -118
+Decoding and result queue, 107 cycles                        -6
+Window after the last result                                 about 350
 ===========================================================  ===========
 
-The window counts from the cycle in which ``res_valid`` rises for the result,
-and it does not depend on ``LANES``. Under any load, a result without
-``res_error`` leaves at least about 280 chips, because its last job started
-within 1,800 chips of becoming ready. Time for which you hold ``res_ready`` low
-with the result waiting comes off the window. A result that is still waiting
-when the chip at ``res_base`` is overwritten carries ``res_error`` (see result
-expiry). The mark follows the chip at ``res_base`` only. A path whose offset lies
-before the path-0 offset loses its first chips up to 256 chips earlier, and the
-mark does not show that.
+The window counts from the cycle in which ``res_valid`` rises for the result. At
+``LANES`` = 6 it is about 325 chips, because the last job starts later (1,785
+chips) and two users can wait for the decoder. Under any load, a result without
+``res_error`` leaves at least about 260 chips at the nominal rate (195 at
+``LANES`` = 6) and about 150 chips at the chip-rate limit (50 at ``LANES`` = 6).
+This is because its last job started within 1,800 chips of becoming ready and at
+most USERS - 1 other users, 105 cycles each, are decoded before it. Time for
+which you hold ``res_ready`` low with the result waiting comes off the window. A
+result that is still waiting when the chip at ``res_base`` is overwritten
+carries ``res_error`` (see result expiry). The mark follows the chip at
+``res_base`` only. A path whose offset lies before the path-0 offset loses its
+first chips up to 256 chips earlier, and the mark does not show that.
 
 One subframe read is 3,840 words. At one word a cycle it takes 3,840 cycles
 (192 chips), and about 3,940 cycles (197 chips) when every write collides. The
@@ -735,17 +773,17 @@ port therefore serves about 13 subframe reads a slot and 39 a subframe, against
 12 users (24 at ``LANES`` = 6) that need one read each per subframe.
 
 Equal deadlines are served by user number, so the three lanes take the four
-paths of one user after another. For users on one frame offset, the first
-result comes about 233 chips (two lane rounds of 116.4 chips) after the latest
-slot-2 ready event, and the later ones come one or two rounds apart, about 155
-chips on average. Each whole read takes about 197 chips, so reads made one
-after another fall behind by about 40 chips per user. The k-th such read (k from
-0) starts about 233 + 197 k chips after the latest slot-2 ready event and must
-start before 2,240, which holds for eleven users (k up to 10). When all twelve
-users share one frame offset, you must share the port among them: interleave
-their reads so that each begins before its subframe's first word is
-overwritten and each takes at least one word every 40 cycles. Up to 39 reads
-interleaved this way stay ahead of the writer.
+paths of one user after another. For users on one frame offset, the first result
+comes about 245 chips (the first job's dispatch, two lane rounds of 117 chips
+and the decoding) after the latest slot-2 ready event, and the later ones come
+one or two rounds apart, about 155 chips on average. Each whole read takes about
+197 chips, so reads made one after another fall behind by about 40 chips per
+user. The k-th such read (k from 0) starts about 245 + 197 k chips after the
+latest slot-2 ready event and must start before 2,240, which holds for eleven
+users (k up to 10). When all twelve users share one frame offset, you must share
+the port among them: interleave their reads so that each begins before its
+subframe's first word is overwritten and each takes at least one word every 40
+cycles. Up to 39 reads interleaved this way stay ahead of the writer.
 
 
 Resets
@@ -784,7 +822,9 @@ synchronisers. Every reset must be held low for at least 100 ns.
        on the next frame pulse: every queued job is discarded, each user with
        an open subframe gets one error result for it, LOST_SUBFRAMES counts
        one per such user, and every user restarts at a new start subframe K as
-       after a commit.
+       after a commit. A subframe is open from the acceptance of its first
+       slot-0 ready chip until its last job is done or dropped, so one whose
+       jobs are all queued also gets an error result.
    * - ``hresetn``
      - HREADYOUT and HRESP are defined from the third rising ``hclk`` edge
        after the fall, and from then on HREADYOUT is 1 and HRESP is OKAY.

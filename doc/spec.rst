@@ -38,8 +38,10 @@ one chip lasts 20 ``clk_core`` cycles and 16 ``clk_cpri`` cycles, a slot is
 2,560 chips (51,200 cycles), a subframe is three slots (7,680 chips) and a frame
 is 15 slots (38,400 chips). The block counts chip time by the chips that its
 writer accepts, so limits given in chips (deadlines, guards, the buffer length)
-hold at any chip rate, while figures converted from cycles hold at the nominal
-rate only.
+hold at any chip rate up to the limit of the interface specification, one chip
+every 10 ``clk_cpri`` cycles (12.5 ``clk_core`` cycles), while figures converted
+from cycles hold at the nominal rate only. The limit is derived under combining
+and decoding.
 
 
 Units and pipeline
@@ -216,6 +218,29 @@ sends a drop token to the combiner in place of its values and increments the
 job drop counter, so the user's subframe still completes and its result carries
 ``res_error``.
 
+A ready job reaches an idle lane at most 33 x ``LANES`` + 41 cycles after its
+ready chip (140 at ``LANES`` = 3, 239 at ``LANES`` = 6), and each further job
+of the same round follows the one before by at most ``LANES`` + 21 cycles. The
+ready events are found by a scan that compares the chips of one round with every
+path, one path a cycle, and the worst case is the highest user's path 3 in slot
+14:
+
+=======================================================  =======================
+Step                                                     Cycles, at most
+=======================================================  =======================
+Wait for the next round (4 x USERS + 10 cycles)          4 x USERS + 9
+Scan to the path's entry (4 u + p)                       4 x USERS
+Event pipeline, table write and search mark              9
+Earliest-deadline search, four users a cycle             ``LANES`` + 2
+Staging read, long-code jump and hand-over (slot + 7)    21
+First job                                                33 x ``LANES`` + 41
+=======================================================  =======================
+
+The search presents a winner every ``LANES`` cycles, and the next job is staged
+from the first winner after a hand-over, so its hand-over comes at most
+``LANES`` + 21 cycles later. A lane that becomes idle takes an already staged
+job in the next cycle.
+
 A pass starts only in a cycle in which its first macro is not read by any other
 active lane. ``job_sched`` grants at most one pass start a cycle, in rotation
 among the lanes that ask. A pass therefore waits for a free phase and for the
@@ -241,10 +266,30 @@ Lane load                         73% (limit 80%)
 ================================  =================
 
 Odd first chips and phase waits add at most 2 + 2 x 2 x ``LANES`` cycles a job,
-14 at ``LANES`` = 3, which still leaves the load at 73% (37,472 cycles). At full
-aligned load (every user on one frame offset) the last job of a lane starts
-15 x 116.4 = 1,746 chips after ready, inside the 1,800-chip limit. The
-measured lane load is given under verification.
+14 at ``LANES`` = 3, which still leaves the load at 73% (37,472 cycles). The job
+time T is then 2,342 cycles at ``LANES`` = 3 and 2,354 at ``LANES`` = 6.
+
+At full aligned load every path of every user lies on one frame offset, so all
+16 x ``LANES`` jobs become ready on one chip. Job n (from 0, in service order)
+then starts at most D + (n div ``LANES``) x (T + 1) + (n mod ``LANES``) x
+(``LANES`` + 21) cycles after that chip, with D the first job's dispatch time,
+because ``LANES`` x (``LANES`` + 21) is far shorter than one job. For the last
+job, n = 16 x ``LANES`` - 1:
+
+=====================================  ==============  ==============
+Last job start                         ``LANES`` = 3   ``LANES`` = 6
+=====================================  ==============  ==============
+First job, D                           140             239
+15 x (T + 1)                           35,145          35,325
+(``LANES`` - 1) x (``LANES`` + 21)     48              135
+Cycles                                 35,333          35,699
+Chips at the nominal rate              1,767           1,785
+=====================================  ==============  ==============
+
+Both lie inside the 1,800-chip limit. The lane load grows with the chip rate, so
+at the chip-rate limit a full load needs 116% of a slot, and the jobs that
+cannot start in time are dropped. The measured lane load is given under
+verification.
 
 Context changes
 ---------------
@@ -253,15 +298,28 @@ The host writes a user's shadow context and then sets the user's commit bit.
 The commit is applied (active copy loaded from the shadow copy) at the user's
 subframe boundary: at once if no path of the user is running, otherwise in the
 cycle after the last running path's slot 3k+2 job has become ready. Every job of
-the old subframe has then been queued with its own copy of the old fields.
+the old subframe has then been queued with its own copy of the old fields. Only
+a commit written before that ready chip is applied there, and a later one waits
+for the boundary of the next subframe.
 
 At the application, every path's run bit is cleared and one start subframe K
 (0 to 4) is chosen for the user: the first subframe whose start chip
-(off_0 + 7,680 K) mod 38,400 lies at least 256 chips after the current frame
-chip. The path-0 offset is the user's reference even when path 0 is disabled. A
-path's run bit is set by its own ready event with s = 3K, so all paths begin at
-slot 0 of subframe K and take their slot index from the new offsets. The same
-start rule applies to every user at each writer synchronisation.
+(off_0 + 7,680 K) mod 38,400 lies at least 256 chips after the frame chip of the
+event that made the application (the COMMIT write, the last slot-2 ready chip or
+a flush). The path-0 offset is the user's reference even when path 0 is
+disabled. A path's run bit is set by its own ready event with s = 3K, so all
+paths begin at slot 0 of subframe K and take their slot index from the new
+offsets.
+
+A flush comes at each writer synchronisation and at each change of CTRL.enable.
+It discards the queued jobs, closes every open subframe with an error result,
+applies every pending commit and chooses K for every user, from frame chip 0 at
+a synchronisation and from the frame chip at the write for CTRL.enable. In
+``job_sched`` it takes effect only after the scan has finished the chips
+accepted before it, so a subframe whose first slot-0 ready chip came before the
+flush is open and gets its error result. No ready event can fall in between,
+because every K lies at least 256 chips after the flush. The interface
+specification, context changes, gives the timing.
 
 At the first slot-0 ready event of a subframe, the combiner latches for the user
 the expected number of contributions (three times the number of enabled paths),
@@ -283,8 +341,32 @@ number of contributions (jobs done plus drop tokens) has arrived. The result
 carries an error when any contribution was a drop token. The user's store and
 noise sum are cleared when its next subframe is latched, so nothing of a result
 that was issued, closed as an error or dropped at a full result queue reaches
-the next subframe. The decoder is never blocked, so a user is always decoded
-before its next subframe's slot 0 lands.
+the next subframe. The decoder is never blocked, and it reads out one user every
+105 cycles (three cycles of readout and 102 of decoding), lowest pending user
+number first.
+
+Every user must be read out before its next subframe opens, because the
+combiner cannot open a user that still waits. Up to the chip-rate limit this
+holds under any load. The next subframe's first slot-0 ready event comes at
+least 2,304 chips after the last ready event of a subframe (2,560 chips less the
+256-chip path spread). The subframe's last job starts at most 1,800 chips after
+that event, so 504 chips are left for that job and for the readouts of the users
+ahead of it:
+
+=============================================  ===============  ===============
+Cycles                                         ``LANES`` = 3    ``LANES`` = 6
+=============================================  ===============  ===============
+Last job, T                                    2,342            2,354
+Readouts of the other users, 105 each          1,155            2,415
+Needed                                         3,497            4,769
+504 chips at the limit (12.5 cycles a chip)    6,300            6,300
+504 chips at the nominal rate                  10,080           10,080
+=============================================  ===============  ===============
+
+At ``LANES`` = 6 the 504 chips must last 9.5 ``clk_core`` cycles each (7.6
+``clk_cpri`` cycles). The limit of one chip every 10 ``clk_cpri`` cycles leaves
+1,531 of the 6,300 cycles in hand there, whereas twice the nominal rate would
+leave only 271 of 5,040.
 
 ``fht_dec`` multiplies the 30 soft bits by each of the 16 masks and runs a
 32-point transform with 16 butterflies, one stage a cycle. It takes 102 cycles
@@ -532,10 +614,12 @@ scan_in/out [9]         hclk        all hclk flops
 ======================  ==========  =================================
 
 In test mode every ``rst_sync`` passes its reset pin straight through, and its
-two flops stay off the chains. In shift, ``test_mode`` = 1, ``scan_en`` = 1 and
-the three reset ports = 1 are set by case analysis, so no chain bit can clear a
-domain. Clock gates take ``test_mode`` on their test enable, and the banks hold
-both chip selects of every macro off, so shifting never writes the array.
+two flops stay off the chains. In shift, ``test_mode`` and the three reset ports
+are held at 1 by case analysis, so no chain bit can clear a domain. ``scan_en``
+is left free and timed as a data input against ``test_clk``, so both the shift
+and the capture paths are timed. Clock gates take ``test_mode`` on their test
+enable, and the banks hold both chip selects of every macro off, so shifting
+never writes the array.
 
 
 Floorplan
