@@ -695,10 +695,13 @@ the user's commit bit clears, and STATUS[1] reads 1 while any commit bit is set.
 A commit to a user with no running path is applied once the scan round that
 holds the COMMIT write has ended, so its bit clears at most 13 n + 2 x (4 x
 USERS + 11) cycles after the write is executed, with n the number of users
-applied before it (261 cycles for 12 users committed by one write). After a
-re-synchronisation or a change of CTRL.enable, the scheduler first scans the
-chips accepted before it, for up to two scan rounds of 4 x USERS + 10 cycles,
-and then walks the users for USERS + 6 cycles before it applies a commit.
+applied before it (261 cycles for 12 users committed by one write). A path whose
+first slot-0 ready chip is accepted after the COMMIT write but within that scan
+round counts as running, so the commit then waits for the end of that subframe,
+as for a running user. After a re-synchronisation or a change of CTRL.enable,
+the scheduler first scans the chips accepted before it, for up to two scan
+rounds of 4 x USERS + 10 cycles, and then walks the users for USERS + 6 cycles
+before it applies a commit.
 
 Example: a path is added to a live user
   Paths 0 to 2 run at offsets 0, 50 and 100, and path 3 is off with offset 0.
