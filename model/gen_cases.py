@@ -1316,30 +1316,48 @@ def case_resync_open(lanes):
     offsets = [300, 293, 265]
     opened = [ready_fc(o, 3) for o in offsets]
     pulse_fc = opened[0] + 1
+    # After a pulse every user starts at subframe 0 of the new count, whose first ready
+    # chip is ready_fc(offset, 0) chips after the pulse. The later pulses come one or two
+    # chips after user 0's ready chip, so the buffer index before them is even or odd.
+    after = [2, 1, 2]
+    count = len(after) + 1
     case = Case("resync_open", f"""
-Re-synchronisation just after a subframe opens. Users 0 to 2 run one path each
+Re-synchronisations just after subframes open. Users 0 to 2 run one path each
 at offsets {", ".join(str(o) for o in offsets)} with eight pilots, at a chip gap of 8.
 Subframe 1 opens at its slot-0 ready event, frame chips
 {", ".join(str(c) for c in opened)}. The next chip, frame chip {pulse_fc}, carries a
 frame pulse, so the writer re-synchronises {", ".join(str(pulse_fc - c) for c in opened)} chips after those
-ready chips. Each user gets one error result for subframe 1 with its base, and
-LOST_SUBFRAMES reads 3. Frame and slot pulses follow the new frame count from
-the pulse on, and the stream ends before any user's next job becomes ready.
+ready chips. Every user then starts at subframe 0 of the new count, and {count - 1} more
+pulses come {", ".join(str(a) for a in after)} chips after user 0's slot-0 ready chip of that subframe,
+at other buffer index phases. Each user gets one error result
+for each pulse with its subframe and base, and LOST_SUBFRAMES reads {3 * count}. Frame and
+slot pulses follow the new frame count from each pulse on, and the stream ends
+before any user's next job becomes ready.
 """, lanes, gap=8, chips=0, pre_roll=256, sigma=0.5, seed=29)
     for u, offset in enumerate(offsets):
         case.add_user(u, int(case.rng.integers(1 << 24)), 8, [offset], amp=0.6)
     case.program(0, range(len(offsets)))
     case.resyncs = [case.index_of_fc(pulse_fc)]
-    case.last_ready = case.resyncs[0]
+    for chips in after:
+        case.resyncs.append(case.resyncs[-1] + ready_fc(offsets[0], 0) + chips)
+    case.last_ready = case.resyncs[-1]
 
     def finish(det):
-        # Check one error result per user at the pulse
+        # Check one error result per user at each pulse
         for u in range(len(offsets)):
             got = [(r.subframe, r.error) for r in det.results if r.user == u]
-            if got != [(0, 0), (1, 1)]:
+            if got != [(0, 0), (1, 1)] + [(0, 1)] * (count - 1):
                 raise SystemExit(f"gen_cases: resync_open: user {u} gives (subframe, error) {got}")
-        if any(j.t_ready > case.resyncs[0] for j in det.jobs):
-            raise SystemExit("gen_cases: resync_open: a job becomes ready after the pulse")
+        if any(j.t_ready > case.resyncs[-1] for j in det.jobs):
+            raise SystemExit("gen_cases: resync_open: a job becomes ready after the last pulse")
+        # Check that the pulses meet the buffer index in both phases of its low bits
+        held = [det.accepted_bi[det.accepted.index(r - 1)] for r in case.resyncs]
+        for bit in range(3):
+            if len({b >> bit & 1 for b in held}) < 2:
+                raise SystemExit(f"gen_cases: resync_open: bit {bit} of the buffer index before "
+                                 f"the pulses is always the same ({held})")
+        case.notes.append("buffer index of the chip before each pulse: "
+                          + ", ".join(str(b) for b in held))
         end_reads(case, lost=det.lost_subframes)
     case.finish = finish
     return case

@@ -47,6 +47,14 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
 
 
+# The scheduler's commit, start-subframe and flush runs, beyond the bench's twelve runs
+[[extra_bench]]
+top = "edpcch_det_tb"
+files = ["tb/edpcch_tb_pkg.sv", "tb/tb_sample_driver.sv", "tb/tb_ahb_master.sv", "tb/tb_result_checker.sv",
+         "tb/tb_demod_reader.sv", "tb/tb_port_monitor.sv", "tb/edpcch_det_tb.sv"]
+plusargs = ["+test=commit_between +case=tests/cases/commit_between", "+test=start_chip +case=tests/cases/start_chip",
+            "+test=resync_open +case=tests/cases/resync_open"]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
