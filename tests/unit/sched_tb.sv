@@ -186,6 +186,14 @@ module sched_tb;
     int thr;
   } open_t;
 
+  typedef struct {
+    int     user;
+    int     subframe;
+    int     thr;
+    longint cycle;
+    longint chip;
+  } latch_t;
+
   localparam int PENDING    = 0;
   localparam int DISPATCHED = 1;
   localparam int DROPPED    = 2;
@@ -193,6 +201,7 @@ module sched_tb;
 
   job_t   jobs[$];
   open_t  opens[$];
+  latch_t latches[$];
   int     dispatch_order[$];
   int     dispatch_slot[$];
 
@@ -211,7 +220,10 @@ module sched_tb;
   bit [3:0]  m_last [USERS];
   bit        m_open [USERS];
   int        m_k [USERS];
-  longint    m_ready_since [USERS];
+  bit        m_due [USERS];
+  int        m_due_fc [USERS];
+  longint    m_due_cycle [USERS];
+  bit        m_commit_now [USERS];
   bit        m_enable = 0;
   bit        model_flush_pending = 0;
   int        applies = 0;
@@ -219,6 +231,9 @@ module sched_tb;
   int        dispatches = 0;
   int        sf_opens = 0;
   int        resyncs_seen = 0;
+  longint    resync_cycle = -1;
+  longint    apply_cycle [USERS];
+  longint    apply_chip [USERS];
   int        max_age = 0;
 
   function automatic int modulo(int value, int base);
@@ -254,21 +269,21 @@ module sched_tb;
     expected_x = x;
   endfunction
 
-  // chips that arrive during two scan rounds
-  function automatic int scan_lag();
-    scan_lag = fast ? 2 * (4 * USERS + 10) : 2 * (4 * USERS + 10) / (chip_gap + 1) + 2;
+  // cycles from a ready chip or flush to the last application it causes
+  function automatic int apply_limit();
+    apply_limit = 2 * (4 * USERS + 10) + 16 * USERS;
   endfunction
 
-  // the user's only events since its boundary are slot-0 events of the last two scan rounds
-  function automatic bit late_start(int u);
-    bit [3:0] recent;
-    recent = '0;
-    foreach (jobs[i]) begin
-      if (jobs[i].user == u && jobs[i].state == PENDING && jobs[i].slot % 3 == 0 && chips_seen - jobs[i].ready <= scan_lag()) begin
-        recent[jobs[i].path] = 1'b1;
-      end
-    end
-    late_start = ((~m_run[u] | m_last[u] | recent) == 4'hF);
+  // chips that can pass while a ready event or flush is still being acted on
+  function automatic int quiet_margin();
+    quiet_margin = fast ? apply_limit() : apply_limit() / (chip_gap + 1) + 4;
+  endfunction
+
+  // make a pending commit due, with K taken from the frame chip of its event
+  function automatic void make_due(int u, int fc);
+    if (!m_due[u]) m_due_cycle[u] = cycle;
+    m_due[u] = 1'b1;
+    m_due_fc[u] = fc;
   endfunction
 
   function automatic int drop_slack();
@@ -278,6 +293,8 @@ module sched_tb;
   // ready events of one chip
   function automatic void model_chip(int fc, int bi, int vc);
     for (int u = 0; u < USERS; u++) begin
+      bit closing;
+      closing = 1'b0;
       for (int p = 0; p < 4; p++) begin
         int d;
         int s;
@@ -291,6 +308,7 @@ module sched_tb;
         end
         if (!m_run[u][p]) continue;
         m_last[u][p] = (s % 3 == 2);
+        if (s % 3 == 2) closing = 1'b1;
         j.user = u;
         j.path = p;
         j.slot = s;
@@ -318,19 +336,27 @@ module sched_tb;
           m_open[u] = 1'b0;
         end
       end
+
+      // take a commit that was pending at the last slot-2 event of the subframe
+      if (closing && m_pending[u] && m_run[u] != '0 && at_boundary(u)) begin
+        make_due(u, fc);
+      end
     end
   endfunction
 
-  function automatic void model_flush();
-    foreach (jobs[i]) begin
-      if (jobs[i].state == PENDING) jobs[i].state = FLUSHED;
-    end
-    opens.delete();
+  // Queued jobs are discarded when the combiner is told, and the subframes opened
+  // before the flush stay expected until then.
+  function automatic void model_flush(int fc);
     for (int u = 0; u < USERS; u++) begin
       m_run[u] = '0;
       m_last[u] = '0;
       m_open[u] = 1'b0;
-      m_k[u] = start_subframe(last_fc, m_off[u][0]);
+      if (m_pending[u]) begin
+        make_due(u, fc);
+        m_due_cycle[u] = cycle;
+      end else begin
+        m_k[u] = start_subframe(fc, m_off[u][0]);
+      end
     end
   endfunction
 
@@ -453,41 +479,46 @@ module sched_tb;
           end
           opens.delete(found);
         end
+        if (sf_resync) fail($sformatf("subframe latch of user %0d in the cycle of the combiner resync", sf_open_user));
+        latches.push_back('{int'(sf_open_user), int'(sf_open_subframe), int'(sf_open_thr), cycle, chips_seen});
       end
 
-      if (sf_resync) resyncs_seen++;
+      // close the subframes opened before a flush
+      if (sf_resync) begin
+        resyncs_seen++;
+        resync_cycle = cycle;
+        foreach (opens[i]) begin
+          fail($sformatf("no latch of user %0d subframe %0d before the combiner resync", opens[i].user, opens[i].subframe));
+        end
+        opens.delete();
+        foreach (jobs[i]) begin
+          if (jobs[i].state == PENDING) jobs[i].state = FLUSHED;
+        end
+      end
 
       // commit application
       for (int u = 0; u < USERS; u++) begin
         if (boundary[u]) begin
           applies++;
           if (verbose) $display("apply at chip %0d fc %0d: user %0d", chips_seen, last_fc, u);
-          if (!m_pending[u]) fail($sformatf("user %0d applied without a pending commit", u));
-          if (!at_boundary(u) && !late_start(u)) fail($sformatf("user %0d applied away from its subframe boundary", u));
-          if (m_ready_since[u] >= 0 && cycle - m_ready_since[u] > 200) begin
-            fail($sformatf("user %0d applied %0d cycles after its boundary", u, cycle - m_ready_since[u]));
-          end
-          // a new subframe whose first events are still in the scheduler's scan is not started
-          foreach (jobs[i]) begin
-            if (jobs[i].user == u && jobs[i].state == PENDING && jobs[i].slot % 3 == 0 && !at_boundary(u)
-                && chips_seen - jobs[i].ready <= scan_lag()) begin
-              jobs[i].state = FLUSHED;
-              for (int k = opens.size() - 1; k >= 0; k--) begin
-                if (opens[k].user == u) opens.delete(k);
-              end
-            end
+          apply_cycle[u] = cycle;
+          apply_chip[u] = chips_seen;
+          if (!m_pending[u]) begin
+            fail($sformatf("user %0d applied without a pending commit", u));
+          end else if (!m_due[u]) begin
+            fail($sformatf("user %0d applied while running, before the last slot-2 ready event of its subframe", u));
           end
           m_code[u] = s_code[u];
           m_np[u] = s_np[u];
           m_thr[u] = s_thr[u];
           m_en[u] = s_en[u];
           for (int p = 0; p < 4; p++) m_off[u][p] = s_off[u][p];
+          m_k[u] = start_subframe(m_due[u] ? m_due_fc[u] : last_fc, m_off[u][0]);
           m_pending[u] = 1'b0;
+          m_due[u] = 1'b0;
           m_run[u] = '0;
           m_last[u] = '0;
           m_open[u] = 1'b0;
-          m_k[u] = start_subframe(last_fc, m_off[u][0]);
-          m_ready_since[u] = -1;
         end
       end
       if (!$onehot0(boundary)) fail("several users applied in one cycle");
@@ -499,7 +530,10 @@ module sched_tb;
         if (word == 3) begin
           if (verbose) $display("commit at chip %0d fc %0d: %08h", chips_seen, last_fc, cmd_wdata);
           for (int u = 0; u < USERS; u++) begin
-            if (cmd_wdata[u]) m_pending[u] = 1'b1;
+            if (cmd_wdata[u] && !boundary[u] && !m_pending[u]) begin
+              m_pending[u] = 1'b1;
+              m_commit_now[u] = (m_run[u] == '0);
+            end
           end
         end
         if (word == 1) begin
@@ -529,20 +563,28 @@ module sched_tb;
         last_fc = int'(chip_fc);
         last_bi = int'(chip_bi);
         if (resync) begin
-          model_flush();
+          model_flush(int'(chip_fc));
         end
         model_chip(int'(chip_fc), int'(chip_bi), int'(valid_count));
       end
+
+      // take K for enable changes and idle users' commits from the chip accepted by this edge
       if (model_flush_pending) begin
         model_flush_pending = 0;
-        model_flush();
+        model_flush(last_fc);
+      end
+      for (int u = 0; u < USERS; u++) begin
+        if (m_commit_now[u]) begin
+          m_commit_now[u] = 1'b0;
+          make_due(u, last_fc);
+        end
       end
 
+      // check that due commits are applied
       for (int u = 0; u < USERS; u++) begin
-        if (m_pending[u] && at_boundary(u)) begin
-          if (m_ready_since[u] < 0) m_ready_since[u] = cycle;
-        end else begin
-          m_ready_since[u] = -1;
+        if (m_due[u] && m_due_cycle[u] >= 0 && cycle - m_due_cycle[u] > apply_limit()) begin
+          fail($sformatf("commit of user %0d not applied within %0d cycles of its boundary", u, apply_limit()));
+          m_due_cycle[u] = -1;
         end
       end
 
@@ -936,6 +978,22 @@ module sched_tb;
              modulo(off0 + $urandom_range(256) - 128, 38400));
   endtask
 
+  // Keep a commit away from the user's ready events, because the event is acted on
+  // some cycles after its chip and a commit in between may fall on either side.
+  task automatic wait_quiet(int u);
+    bit quiet;
+    quiet = 1'b0;
+    while (!quiet) begin
+      quiet = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        int d;
+        d = modulo(last_fc - m_off[u][p] - 64, 2560);
+        if (m_en[u][p] && (d <= quiet_margin() || 2560 - d <= quiet_margin())) quiet = 1'b0;
+      end
+      if (!quiet) wait_chips(1);
+    end
+  endtask
+
   task automatic test_random();
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -955,6 +1013,7 @@ module sched_tb;
           int u;
           u = $urandom_range(11);
           random_user(u);
+          wait_quiet(u);
           reg_write('h00C, 32'(1) << u);
         end
         3: begin
@@ -1069,7 +1128,12 @@ module sched_tb;
       m_last[u] = '0;
       m_open[u] = 0;
       m_k[u] = 0;
-      m_ready_since[u] = -1;
+      m_due[u] = 0;
+      m_due_fc[u] = 0;
+      m_due_cycle[u] = -1;
+      m_commit_now[u] = 0;
+      apply_cycle[u] = -1;
+      apply_chip[u] = -1;
       for (int p = 0; p < 4; p++) begin
         s_off[u][p] = 0;
         m_off[u][p] = 0;
