@@ -950,6 +950,110 @@ module sched_tb;
     end
   endtask
 
+  function automatic int first_latch(int u, int from);
+    for (int i = from; i < latches.size(); i++) begin
+      if (latches[i].user == u) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_first_latches(int from, int subframe, string when);
+    for (int u = 0; u < USERS; u++) begin
+      int i;
+      i = first_latch(u, from);
+      if (i < 0) begin
+        fail($sformatf("user %0d (offset %0d): no latch %s", u, m_off[u][0], when));
+      end else if (latches[i].subframe != subframe) begin
+        fail($sformatf("user %0d (offset %0d): first latch for subframe %0d %s, expected %0d", u, m_off[u][0],
+                       latches[i].subframe, when, subframe));
+      end
+    end
+  endtask
+
+  task automatic expect_commit(int u, bit pending, string when);
+    logic [31:0] value;
+    reg_read('h00C, value);
+    if (value[u] != pending) begin
+      fail($sformatf("COMMIT read %08h %s, expected bit %0d to be %0d", value, when, u, pending));
+    end
+  endtask
+
+  task automatic test_between();
+    int offset;
+    int thr;
+    int start;
+    int gaps [6];
+    $display("between: a live user's commit written between two subframes waits for the next subframe to close");
+    chip_gap = 9;
+    offset = 0;
+    thr = 100;
+    reg_write('h004, 32'd1);
+    set_user(0, 24'h00D00D, 8, thr, 4'b0001, offset, 0, 0, 0);
+    start_stream();
+    wait_fc(300);
+    reg_write('h00C, 32'h0000_0001);
+    start = 1;
+
+    // commit 50 to 2,200 chips after a close, then 1 and 3 chips after the next slot-0 ready chip
+    gaps = '{50, 300, 1200, 2200, 2561, 2563};
+    foreach (gaps[g]) begin
+      int close_fc;
+      int next_close;
+      int from;
+      int applied;
+      int old_thr;
+      int next;
+      longint close_chip;
+      int found [$];
+      close_fc = modulo(offset + 7680 * start + 7744, 38400);
+      next_close = modulo(close_fc + 7680, 38400);
+      next = (start + 3) % 5;
+      $display("between: commit %0d chips after subframe %0d closes at frame chip %0d", gaps[g], start, close_fc);
+      wait_fc(close_fc);
+      from = latches.size();
+      wait_fc(modulo(close_fc + gaps[g], 38400));
+      applied = applies;
+      old_thr = thr;
+      thr += 10;
+      reg_write('h408, 32'(thr));
+      reg_write('h00C, 32'h0000_0001);
+
+      // check that it stays pending until the next close
+      wait_chips(2);
+      expect_commit(0, 1'b1, $sformatf("two chips after a commit %0d chips after the close", gaps[g]));
+      wait_fc(modulo(next_close - 3, 38400));
+      expect_commit(0, 1'b1, "three chips before the next close");
+      if (applies != applied) fail($sformatf("commit %0d chips after the close applied before the next close", gaps[g]));
+
+      // check the application after the next close
+      wait_fc(next_close);
+      close_chip = chips_seen;
+      wait_chips(apply_limit() / (chip_gap + 1) + 2);
+      expect_commit(0, 1'b0, "after the next close");
+      if (applies != applied + 1 || apply_chip[0] < close_chip) begin
+        fail($sformatf("%0d applications, the last at chip %0d, expected one at or after the close at chip %0d",
+                       applies - applied, apply_chip[0], close_chip));
+      end
+
+      // check the latches: next subframe with the old threshold, none, then the new context
+      wait_fc(modulo(offset + 7680 * next + 2624 + 100, 38400));
+      for (int i = from; i < latches.size(); i++) begin
+        if (latches[i].user == 0) found.push_back(i);
+      end
+      if (found.size() != 2 || latches[found[0]].subframe != (start + 1) % 5 || latches[found[0]].thr != old_thr
+          || latches[found[1]].subframe != next || latches[found[1]].thr != thr) begin
+        fail($sformatf("commit %0d chips after the close: %0d latches, expected subframe %0d (thr %0d) then %0d (thr %0d)",
+                       gaps[g], found.size(), (start + 1) % 5, old_thr, next, thr));
+        foreach (found[i]) begin
+          $display("  latch subframe %0d thr %0d at chip %0d", latches[found[i]].subframe, latches[found[i]].thr,
+                   latches[found[i]].chip);
+        end
+      end
+      start = next;
+    end
+    check_resolved();
+  endtask
+
   task automatic test_fast();
     $display("fast: four users, three paths each, chips at 1.25 cycles");
     fast = 1;
@@ -1164,6 +1268,7 @@ module sched_tb;
       "resync": test_resync();
       "hold":   test_hold();
       "fast":   test_fast();
+      "between": test_between();
       "random": test_random();
       "regs":   test_regs();
       default:  fail({"unknown test ", test_name});
