@@ -1054,6 +1054,70 @@ module sched_tb;
     check_resolved();
   endtask
 
+  task automatic test_startchip();
+    int from;
+    int close_fc;
+    int first;
+    int spread_end;
+    logic [31:0] everyone;
+    $display("startchip: K is chosen from the chip of the synchronisation, of the close and of the commit write");
+    spread_end = 256 + 2 * (USERS - 1);
+    everyone = 32'((64'd1 << USERS) - 1);
+    reg_write('h004, 32'd1);
+
+    // start at the synchronisation with offsets 2 chips apart, 256 on the highest user
+    $display("startchip: %0d users committed before the first frame pulse", USERS);
+    for (int u = 0; u < USERS; u++) begin
+      set_user(u, 24'(4097 * u + 3), 8, 200 + u, 4'b0001, 256 + 2 * (USERS - 1 - u), 0, 0, 0);
+    end
+    reg_write('h00C, everyone);
+    repeat (1536) @(posedge clk);
+    from = latches.size();
+    start_stream();
+    wait_fc(spread_end + 7680 + 2624 + 100);
+    expect_first_latches(from, 0, "after the synchronisation");
+
+    // move every user to offset 5,000 at its own close
+    $display("startchip: every user moved to offset 5000");
+    wait_fc(11000);
+    for (int u = 0; u < USERS; u++) reg_write('h410 + 32 * u, {1'b1, 15'd0, 16'd5000});
+    reg_write('h00C, everyone);
+    from = latches.size();
+    wait_fc(5000 + 2 * 7680 + 2624 + 100);
+    expect_first_latches(from, 2, "after the move to offset 5000");
+
+    // commit new offsets inside subframe 2, which closes at frame chip c = 28,104
+    close_fc = 5000 + 2 * 7680 + 7744;
+    $display("startchip: offsets c + 256 + 2 (%0d - u) committed in subframe 2, c = %0d", USERS - 1, close_fc);
+    wait_fc(25000);
+    for (int u = 0; u < USERS; u++) begin
+      reg_write('h410 + 32 * u, {1'b1, 15'd0, 16'(close_fc + 256 + 2 * (USERS - 1 - u))});
+    end
+    reg_write('h00C, everyone);
+    from = latches.size();
+    wait_fc(modulo(close_fc + spread_end + 7680 + 2624 + 100, 38400));
+    expect_first_latches(from, 0, $sformatf("after the close at frame chip %0d", close_fc));
+
+    // idle every user, then commit at once at frame chip f
+    $display("startchip: every user idled, then committed at once");
+    wait_fc(1000);
+    for (int u = 0; u < USERS; u++) reg_write('h410 + 32 * u, 32'd0);
+    reg_write('h00C, everyone);
+    wait_fc(6000);
+    expect_read('h00C, 32'd0);
+    first = 8000;
+    for (int u = 0; u < USERS; u++) begin
+      reg_write('h410 + 32 * u, {1'b1, 15'd0, 16'(first + 256 + 2 * (USERS - 1 - u))});
+    end
+    // The command is taken two cycles after chip f and two before the next chip, so f is exact.
+    wait_fc(first);
+    reg_write('h00C, everyone);
+    from = latches.size();
+    wait_fc(first + spread_end + 7680 + 2624 + 100);
+    expect_first_latches(from, 0, $sformatf("after the commit at frame chip %0d", first));
+    check_resolved();
+  endtask
+
   task automatic test_fast();
     $display("fast: four users, three paths each, chips at 1.25 cycles");
     fast = 1;
@@ -1269,6 +1333,7 @@ module sched_tb;
       "hold":   test_hold();
       "fast":   test_fast();
       "between": test_between();
+      "startchip": test_startchip();
       "random": test_random();
       "regs":   test_regs();
       default:  fail({"unknown test ", test_name});
