@@ -1118,6 +1118,92 @@ module sched_tb;
     check_resolved();
   endtask
 
+  // wait for the user's next latch and give the slot-0 ready chip of the subframe after it
+  task automatic next_ready(int u, output int ready_fc, output int subframe);
+    int from;
+    from = latches.size();
+    while (first_latch(u, from) < 0) @(posedge clk);
+    subframe = (latches[first_latch(u, from)].subframe + 1) % 5;
+    ready_fc = modulo(m_off[u][0] + 7680 * subframe + 2624, 38400);
+  endtask
+
+  task automatic wait_resync(int seen);
+    int waited;
+    waited = 0;
+    while (resyncs_seen <= seen && waited < 4 * apply_limit()) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (resyncs_seen <= seen) fail($sformatf("no combiner resync within %0d cycles", waited));
+  endtask
+
+  task automatic expect_flush_latch(int u, int subframe, int from, string flush);
+    bit found;
+    found = 1'b0;
+    for (int i = from; i < latches.size(); i++) begin
+      if (latches[i].user == u && latches[i].subframe == subframe && latches[i].cycle < resync_cycle) found = 1'b1;
+    end
+    if (!found) fail($sformatf("%s: no latch of user %0d subframe %0d before the combiner resync", flush, u, subframe));
+  endtask
+
+  task automatic test_flushopen();
+    int distances [5];
+    int offset;
+    $display("flushopen: a flush just after a slot-0 ready chip still opens that subframe");
+    offset = 1000;
+    reg_write('h004, 32'd1);
+    set_user(0, 24'h0E0E0E, 8, 140, 4'b0001, offset, 0, 0, 0);
+    set_user(USERS - 1, 24'h0F0F0F, 8, 150, 4'b0001, offset, 0, 0, 0);
+    reg_write('h00C, 32'(1) << (USERS - 1) | 32'd1);
+    start_stream();
+
+    // resynchronise 1 to 8 chips after the ready chip
+    distances = '{1, 2, 3, 5, 8};
+    foreach (distances[d]) begin
+      int ready_fc;
+      int subframe;
+      int from;
+      int seen;
+      string flush;
+      next_ready(USERS - 1, ready_fc, subframe);
+      from = latches.size();
+      seen = resyncs_seen;
+      $display("flushopen: resync %0d chips after the slot-0 ready chip of subframe %0d at frame chip %0d",
+               distances[d], subframe, ready_fc);
+      wait_fc(modulo(ready_fc + distances[d] - 1, 38400));
+      resync_request = 1;
+      wait_resync(seen);
+      flush = $sformatf("resync %0d chips after the ready chip", distances[d]);
+      expect_flush_latch(0, subframe, from, flush);
+      expect_flush_latch(USERS - 1, subframe, from, flush);
+    end
+
+    // clear CTRL.enable right after the ready chip and 2 chips after it
+    for (int distance = 0; distance <= 2; distance += 2) begin
+      int ready_fc;
+      int subframe;
+      int from;
+      int seen;
+      string flush;
+      next_ready(USERS - 1, ready_fc, subframe);
+      from = latches.size();
+      seen = resyncs_seen;
+      $display("flushopen: enable cleared %0d chips after the slot-0 ready chip of subframe %0d at frame chip %0d",
+               distance, subframe, ready_fc);
+      wait_fc(modulo(ready_fc + distance, 38400));
+      reg_write('h004, 32'd0);
+      wait_resync(seen);
+      flush = $sformatf("enable cleared %0d chips after the ready chip", distance);
+      expect_flush_latch(0, subframe, from, flush);
+      expect_flush_latch(USERS - 1, subframe, from, flush);
+      wait_chips(500);
+      reg_write('h004, 32'd1);
+      wait_resync(seen + 1);
+    end
+    wait_chips(3000);
+    check_resolved();
+  endtask
+
   task automatic test_fast();
     $display("fast: four users, three paths each, chips at 1.25 cycles");
     fast = 1;
@@ -1334,6 +1420,7 @@ module sched_tb;
       "fast":   test_fast();
       "between": test_between();
       "startchip": test_startchip();
+      "flushopen": test_flushopen();
       "random": test_random();
       "regs":   test_regs();
       default:  fail({"unknown test ", test_name});
