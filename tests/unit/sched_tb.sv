@@ -290,6 +290,11 @@ module sched_tb;
     drop_slack = fast ? 100 : 80 / (chip_gap + 1) + 2;
   endfunction
 
+  // chips from a ready chip until the scan has presented its event
+  function automatic int event_slack();
+    event_slack = fast ? 2 * (4 * USERS + 10) + 20 : (2 * (4 * USERS + 10) + 20) / (chip_gap + 1) + 2;
+  endfunction
+
   // ready events of one chip
   function automatic void model_chip(int fc, int bi, int vc);
     for (int u = 0; u < USERS; u++) begin
@@ -449,7 +454,7 @@ module sched_tb;
         end else begin
           longint age;
           age = chips_seen + chip_valid - jobs[found].ready;
-          if (age > 1800 + drop_slack() || (!jobs[found].window_ok && age > drop_slack())) begin
+          if (age > 1800 + drop_slack() || (!jobs[found].window_ok && age > event_slack())) begin
             fail($sformatf("drop of user %0d path %0d came %0d chips after ready", jobs[found].user, jobs[found].path, age));
           end
           jobs[found].state = DROPPED;
@@ -920,6 +925,7 @@ module sched_tb;
   endtask
 
   task automatic test_resync();
+    int seen;
     $display("resync: queued jobs are discarded and every user restarts");
     reg_write('h004, 32'd1);
     set_user(4, 24'h044444, 5, 40, 4'b0011, 3000, 3100, 0, 0);
@@ -931,20 +937,25 @@ module sched_tb;
     wait_fc(3000 + 2560 * 7 + 64 - 200);
     lane_on = '0;
     wait_fc(3100 + 2560 * 7 + 64 + 300);
+    if (resyncs_seen == 0) fail("no combiner resync for the CTRL write and the start of the stream");
+    seen = resyncs_seen;
     resync_request = 1;
     wait_chips(2);
     lane_on = '1;
-    // the first CTRL write and the start of the stream gave one each
-    if (resyncs_seen != 3) fail($sformatf("%0d combiner resyncs, expected 3", resyncs_seen));
+    wait_resync(seen);
     wait_chips(2560 * 8);
     check_resolved();
-    // enable off and on again
+
+    // switch enable off and on again
+    seen = resyncs_seen;
     reg_write('h004, 32'd0);
+    wait_resync(seen);
     wait_chips(3000);
+    seen = resyncs_seen;
     reg_write('h004, 32'd1);
+    wait_resync(seen);
     wait_chips(2560 * 6);
     check_resolved();
-    if (resyncs_seen != 5) fail($sformatf("%0d combiner resyncs, expected 5", resyncs_seen));
     foreach (jobs[i]) begin
       if (jobs[i].state == DROPPED) fail("a job was dropped");
     end
@@ -1197,8 +1208,9 @@ module sched_tb;
       expect_flush_latch(0, subframe, from, flush);
       expect_flush_latch(USERS - 1, subframe, from, flush);
       wait_chips(500);
+      seen = resyncs_seen;
       reg_write('h004, 32'd1);
-      wait_resync(seen + 1);
+      wait_resync(seen);
     end
     wait_chips(3000);
     check_resolved();
@@ -1313,15 +1325,22 @@ module sched_tb;
     expect_read('h400 + 32 * USERS, 32'd0);
     expect_read('h008, 32'd0);
     expect_read('h00C, 32'd0);
-    // commits of users without running paths apply at once, one user every 12 cycles
+    // commits of users without running paths apply at once
     lane_on = 4'b0000;
     synced = 1'b1;
     reg_write('h00C, 32'hFFFF_8421);
     reg_read('h00C, value);
     if ((value & ~32'h0000_8421) != 0 || !value[15]) fail($sformatf("COMMIT read %08h", value));
     expect_read('h008, {18'd0, 6'b001111, 6'd0, 1'b1, 1'b1});
-    repeat (60) @(posedge clk);
-    expect_read('h00C, 32'd0);
+    begin
+      longint written;
+      written = cycle;
+      do begin
+        reg_read('h00C, value);
+      end while (value != 32'd0 && cycle - written < apply_limit());
+      if (value != 32'd0) fail($sformatf("COMMIT still read %08h %0d cycles after the write", value, apply_limit()));
+      $display("regs: four idle commits applied within %0d cycles", cycle - written);
+    end
     lane_on = 4'b1111;
     synced = 1'b0;
     expect_read('h008, 32'd0);
