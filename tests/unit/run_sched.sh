@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Writer, scheduler and context store unit tests: lint, elaboration, simulation, negative runs
 # Usage: tests/unit/run_sched.sh [--faults]
-#   --faults also runs the scheduler bench against a copy of the RTL with a known fault and expects it to fail
+#   --faults also runs the scheduler bench against copies of the RTL with known faults and expects each to fail
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -149,35 +149,83 @@ else
   negative neg_sched_edf "went to user 2 path 0, expected user 1 path 1" "$work/bad/sched/Vsched_tb" +test=edf
 fi
 
+# copy the scheduler with one exact edit, read from $old and $new, and expect the named run to fail with the message
+fault() {
+  local name=$1
+  local test=$2
+  local message=$3
+  mkdir -p "$work/faults/$name"
+  if ! OLD=$old NEW=$new python3 - "$work/faults/$name/job_sched.sv" >"$work/fault_${name}_edit.log" 2>&1 <<'PY'
+import os
+import sys
+text = open("rtl/job_sched.sv").read()
+assert text.count(os.environ["OLD"]) == 1, "the edit does not match the scheduler exactly once"
+open(sys.argv[1], "w").write(text.replace(os.environ["OLD"], os.environ["NEW"]))
+PY
+  then
+    step "fault edit of rtl/job_sched.sv for $name did not apply, see $work/fault_${name}_edit.log"
+    failed=$((failed + 1))
+  elif verilator --binary --timing -j "$jobs" -Wno-fatal --top-module sched_tb -Mdir "$work/faults/$name/sched" \
+    "$tables" rtl/lc_jump.sv rtl/ctx_store.sv "$work/faults/$name/job_sched.sv" tests/unit/sched_tb.sv \
+    >"$work/fault_build_$name.log" 2>&1; then
+    negative "fault_sched_$name" "$message" "$work/faults/$name/sched/Vsched_tb" "+test=$test"
+  else
+    step "fault build for $name failed, see $work/fault_build_$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 # Known faults, with --faults
 if [ "${1:-}" = --faults ]; then
   step "fault run: context copy refreshed in every scan round instead of at each ready event"
-  mkdir -p "$work/faults"
-  python3 - "$work/faults/job_sched.sv" >"$work/fault_copy_edit.log" 2>&1 <<'PY'
-import sys
-text = open("rtl/job_sched.sv").read()
-old = """      if (ev_live && ev_user == UW'(u)) begin
+  old=$(cat <<'EOF'
+      if (ev_live && ev_user == UW'(u)) begin
         copy_code[u] <= act_code[u];
-        copy_np[u]   <= act_np[u];"""
-new = """      if (!ev_live && ev_user == UW'(u)) begin
+        copy_np[u]   <= act_np[u];
+EOF
+)
+  new=$(cat <<'EOF'
+      if (!ev_live && ev_user == UW'(u)) begin
         copy_code[u] <= act_code[u];
       end
       if (ev_live && ev_user == UW'(u)) begin
-        copy_np[u]   <= act_np[u];"""
-assert text.count(old) == 1
-open(sys.argv[1], "w").write(text.replace(old, new))
-PY
-  if [ $? -ne 0 ]; then
-    step "fault edit of rtl/job_sched.sv did not apply, see $work/fault_copy_edit.log"
-    failed=$((failed + 1))
-  elif verilator --binary --timing -j "$jobs" -Wno-fatal --top-module sched_tb -Mdir "$work/faults/sched" \
-    "$tables" rtl/lc_jump.sv rtl/ctx_store.sv "$work/faults/job_sched.sv" tests/unit/sched_tb.sv \
-    >"$work/fault_build_sched.log" 2>&1; then
-    negative fault_sched_copy "wrong long-code start (code 0b0b0b, model 0a0a0a)" "$work/faults/sched/Vsched_tb" +test=hold
-  else
-    step "fault build failed, see $work/fault_build_sched.log"
-    failed=$((failed + 1))
-  fi
+        copy_np[u]   <= act_np[u];
+EOF
+)
+  fault copy hold "wrong long-code start (code 0b0b0b, model 0a0a0a)"
+
+  step "fault run: a commit of a user whose paths wait between subframes is applied as if no path ran"
+  old=$(cat <<'EOF'
+          if ((covered[u] && round_end && !(|run[u])) || closing[u]) begin
+EOF
+)
+  new=$(cat <<'EOF'
+          if ((covered[u] && round_end && &(~run[u] | at_last_slot[u])) || closing[u]) begin
+EOF
+)
+  fault between between "user 0 applied while running, before the last slot-2 ready event of its subframe"
+
+  step "fault run: K chosen from the frame chip at the application instead of the event's"
+  old=$(cat <<'EOF'
+    k1_fc       <= walk_active ? flush_fc : armed_fc[apply_user];
+EOF
+)
+  new=$(cat <<'EOF'
+    k1_fc       <= fc_last;
+EOF
+)
+  fault startchip startchip "first latch for subframe 1 after the synchronisation, expected 0"
+
+  step "fault run: flush at the end of the current scan round, before that round's chips are scanned"
+  old=$(cat <<'EOF'
+  assign flush         = drain_round & ~walk_active & (scan_count == RW'(ROUND - 1));
+EOF
+)
+  new=$(cat <<'EOF'
+  assign flush         = (drain | flush_request) & ~walk_active & (scan_count == RW'(ROUND - 1));
+EOF
+)
+  fault flushopen flushopen "resync 1 chips after the ready chip: no latch of user 15 subframe 1 before the combiner resync"
 fi
 
 echo "run_sched: logs in $work"
