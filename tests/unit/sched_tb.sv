@@ -993,7 +993,7 @@ module sched_tb;
     int offset;
     int thr;
     int start;
-    int gaps [6];
+    int gaps [8];
     $display("between: a live user's commit written between two subframes waits for the next subframe to close");
     chip_gap = 9;
     offset = 0;
@@ -1005,11 +1005,11 @@ module sched_tb;
     reg_write('h00C, 32'h0000_0001);
     start = 1;
 
-    // commit 50 to 2,200 chips after a close, then 1 and 3 chips after the next slot-0 ready chip
-    gaps = '{50, 300, 1200, 2200, 2561, 2563};
+    // commit 1 to 2,200 chips after a close, 1 and 3 chips after the next slot-0 ready chip, and 1 chip before a close
+    gaps = '{1, 50, 300, 1200, 2200, 2561, 2563, -1};
     foreach (gaps[g]) begin
       int close_fc;
-      int next_close;
+      int apply_fc;
       int from;
       int applied;
       int old_thr;
@@ -1017,48 +1017,61 @@ module sched_tb;
       longint close_chip;
       int found [$];
       close_fc = modulo(offset + 7680 * start + 7744, 38400);
-      next_close = modulo(close_fc + 7680, 38400);
-      next = (start + 3) % 5;
-      $display("between: commit %0d chips after subframe %0d closes at frame chip %0d", gaps[g], start, close_fc);
-      wait_fc(close_fc);
-      from = latches.size();
+      if (gaps[g] > 0) begin
+        apply_fc = modulo(close_fc + 7680, 38400);
+        next = (start + 3) % 5;
+        $display("between: commit %0d chips after subframe %0d closes at frame chip %0d", gaps[g], start, close_fc);
+        wait_fc(close_fc);
+        from = latches.size();
+      end else begin
+        apply_fc = close_fc;
+        next = (start + 2) % 5;
+        $display("between: commit %0d chips before subframe %0d closes at frame chip %0d", -gaps[g], start, close_fc);
+      end
       wait_fc(modulo(close_fc + gaps[g], 38400));
+      if (gaps[g] < 0) from = latches.size();
       applied = applies;
       old_thr = thr;
       thr += 10;
       reg_write('h408, 32'(thr));
       reg_write('h00C, 32'h0000_0001);
 
-      // check that it stays pending until the next close
-      wait_chips(2);
-      expect_commit(0, 1'b1, $sformatf("two chips after a commit %0d chips after the close", gaps[g]));
-      wait_fc(modulo(next_close - 3, 38400));
-      expect_commit(0, 1'b1, "three chips before the next close");
-      if (applies != applied) fail($sformatf("commit %0d chips after the close applied before the next close", gaps[g]));
+      // check that a commit after the close stays pending until the next close
+      if (gaps[g] > 0) begin
+        wait_chips(2);
+        expect_commit(0, 1'b1, $sformatf("two chips after a commit %0d chips after the close", gaps[g]));
+        wait_fc(modulo(apply_fc - 3, 38400));
+        expect_commit(0, 1'b1, "three chips before the next close");
+        if (applies != applied) fail($sformatf("commit %0d chips after the close applied before the next close", gaps[g]));
+      end
 
-      // check the application after the next close
-      wait_fc(next_close);
+      // check the application after its close
+      wait_fc(apply_fc);
       close_chip = chips_seen;
       wait_chips(apply_limit() / (chip_gap + 1) + 2);
-      expect_commit(0, 1'b0, "after the next close");
+      expect_commit(0, 1'b0, $sformatf("after the close at frame chip %0d", apply_fc));
       if (applies != applied + 1 || apply_chip[0] < close_chip) begin
         fail($sformatf("%0d applications, the last at chip %0d, expected one at or after the close at chip %0d",
                        applies - applied, apply_chip[0], close_chip));
       end
 
-      // check the latches: next subframe with the old threshold, none, then the new context
+      // check the latches: a next subframe with the old threshold, then the new context from subframe K
       wait_fc(modulo(offset + 7680 * next + 2624 + 100, 38400));
       for (int i = from; i < latches.size(); i++) begin
         if (latches[i].user == 0) found.push_back(i);
       end
-      if (found.size() != 2 || latches[found[0]].subframe != (start + 1) % 5 || latches[found[0]].thr != old_thr
-          || latches[found[1]].subframe != next || latches[found[1]].thr != thr) begin
+      if (gaps[g] > 0 && (found.size() != 2 || latches[found[0]].subframe != (start + 1) % 5
+          || latches[found[0]].thr != old_thr || latches[found[1]].subframe != next || latches[found[1]].thr != thr)) begin
         fail($sformatf("commit %0d chips after the close: %0d latches, expected subframe %0d (thr %0d) then %0d (thr %0d)",
                        gaps[g], found.size(), (start + 1) % 5, old_thr, next, thr));
-        foreach (found[i]) begin
-          $display("  latch subframe %0d thr %0d at chip %0d", latches[found[i]].subframe, latches[found[i]].thr,
-                   latches[found[i]].chip);
-        end
+      end
+      if (gaps[g] < 0 && (found.size() != 1 || latches[found[0]].subframe != next || latches[found[0]].thr != thr)) begin
+        fail($sformatf("commit %0d chips before the close: %0d latches, expected subframe %0d (thr %0d)",
+                       -gaps[g], found.size(), next, thr));
+      end
+      foreach (found[i]) begin
+        if (verbose) $display("  latch subframe %0d thr %0d at chip %0d", latches[found[i]].subframe, latches[found[i]].thr,
+                              latches[found[i]].chip);
       end
       start = next;
     end
