@@ -223,9 +223,10 @@ module sched_tb;
   bit        m_due [USERS];
   int        m_due_fc [USERS];
   longint    m_due_cycle [USERS];
-  bit        m_commit_now [USERS];
+  bit        m_commit_write [USERS];
   bit        m_enable = 0;
-  bit        model_flush_pending = 0;
+  bit        enable_write = 0;
+  bit        enable_value = 0;
   int        applies = 0;
   int        drops = 0;
   int        dispatches = 0;
@@ -300,6 +301,10 @@ module sched_tb;
     for (int u = 0; u < USERS; u++) begin
       bit closing;
       closing = 1'b0;
+
+      // skip a user whose commit is due, because it counts as applied at its event
+      if (m_due[u]) continue;
+
       for (int p = 0; p < 4; p++) begin
         int d;
         int s;
@@ -535,17 +540,12 @@ module sched_tb;
         if (word == 3) begin
           if (verbose) $display("commit at chip %0d fc %0d: %08h", chips_seen, last_fc, cmd_wdata);
           for (int u = 0; u < USERS; u++) begin
-            if (cmd_wdata[u] && !boundary[u] && !m_pending[u]) begin
-              m_pending[u] = 1'b1;
-              m_commit_now[u] = (m_run[u] == '0);
-            end
+            if (cmd_wdata[u] && !boundary[u] && !m_pending[u]) m_commit_write[u] = 1'b1;
           end
         end
         if (word == 1) begin
-          if (m_enable != cmd_wdata[0]) begin
-            m_enable = cmd_wdata[0];
-            model_flush_pending = 1;
-          end
+          enable_write = 1'b1;
+          enable_value = cmd_wdata[0];
         end
         if (word >= 'h100 && word < 'h100 + 8 * USERS) begin
           int u;
@@ -573,15 +573,20 @@ module sched_tb;
         model_chip(int'(chip_fc), int'(chip_bi), int'(valid_count));
       end
 
-      // take K for enable changes and idle users' commits from the chip accepted by this edge
-      if (model_flush_pending) begin
-        model_flush_pending = 0;
-        model_flush(last_fc);
+      // Take CTRL and COMMIT writes after the chip of the same edge, with K from that
+      // chip, because the scheduler sees the register change one cycle later.
+      if (enable_write) begin
+        enable_write = 1'b0;
+        if (m_enable != enable_value) begin
+          m_enable = enable_value;
+          model_flush(last_fc);
+        end
       end
       for (int u = 0; u < USERS; u++) begin
-        if (m_commit_now[u]) begin
-          m_commit_now[u] = 1'b0;
-          make_due(u, last_fc);
+        if (m_commit_write[u]) begin
+          m_commit_write[u] = 1'b0;
+          m_pending[u] = 1'b1;
+          if (m_run[u] == '0) make_due(u, last_fc);
         end
       end
 
@@ -1417,7 +1422,7 @@ module sched_tb;
       m_due[u] = 0;
       m_due_fc[u] = 0;
       m_due_cycle[u] = -1;
-      m_commit_now[u] = 0;
+      m_commit_write[u] = 0;
       apply_cycle[u] = -1;
       apply_chip[u] = -1;
       for (int p = 0; p < 4; p++) begin
