@@ -12,7 +12,7 @@ mkdir -p "$work"
 jobs=${JOBS:-2}
 tables=rtl/edpcch_tables_pkg.sv
 sched_files=("$tables" rtl/lc_jump.sv rtl/ctx_store.sv rtl/job_sched.sv)
-sched_runs=(regs ready edf restage drop commit hold case2 resync between startchip flushopen fast random:1 random:2 random:3)
+sched_runs=(regs ready edf restage drop commit hold case2 resync between startchip flushopen idlestart fast random:1 random:2 random:3)
 passed=0
 failed=0
 

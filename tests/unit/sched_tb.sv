@@ -1234,6 +1234,61 @@ module sched_tb;
     check_resolved();
   endtask
 
+  task automatic test_idlestart();
+    int offset;
+    int thr;
+    int start;
+    int from;
+    int found [$];
+    int leads [7];
+    $display("idlestart: an idle user's commit just before its start ready chip is applied at once");
+    offset = 1000;
+    thr = 100;
+    reg_write('h004, 32'd1);
+    set_user(0, 24'h001234, 8, thr, 4'b0001, offset, 0, 0, 0);
+    start_stream();
+    wait_fc(300);
+    reg_write('h00C, 32'h0000_0001);
+    start = 0;
+
+    // Commit 1 to 15 chips before the slot-0 ready chip of the subframe the user waits for.
+    // The scan round drifts against the chips from one subframe to the next, so the
+    // positions also meet the round at different phases.
+    leads = '{1, 2, 3, 5, 8, 12, 15};
+    foreach (leads[i]) begin
+      int ready_fc;
+      ready_fc = modulo(offset + 7680 * start + 2624, 38400);
+      $display("idlestart: commit %0d chips before the start ready chip of subframe %0d at frame chip %0d", leads[i],
+               start, ready_fc);
+      thr += 10;
+      wait_fc(modulo(ready_fc - 200, 38400));
+      reg_write('h408, 32'(thr));
+      wait_fc(modulo(ready_fc - leads[i], 38400));
+      from = latches.size();
+      reg_write('h00C, 32'h0000_0001);
+      wait_chips(apply_limit() / (chip_gap + 1) + 2);
+      expect_commit(0, 1'b0, $sformatf("after a commit %0d chips before the start ready chip", leads[i]));
+
+      // check that the old start subframe never opens
+      wait_chips(100);
+      if (first_latch(0, from) >= 0) begin
+        fail($sformatf("commit %0d chips before the start ready chip: subframe %0d still opened with thr %0d", leads[i],
+                       latches[first_latch(0, from)].subframe, latches[first_latch(0, from)].thr));
+      end
+      start = (start + 1) % 5;
+    end
+
+    // check that the last context starts at the subframe after the last old start
+    wait_fc(modulo(offset + 7680 * start + 2624 + 100, 38400));
+    for (int k = from; k < latches.size(); k++) begin
+      if (latches[k].user == 0) found.push_back(k);
+    end
+    if (found.size() != 1 || latches[found[0]].subframe != start || latches[found[0]].thr != thr) begin
+      fail($sformatf("%0d latches after the last commit, expected one for subframe %0d (thr %0d)", found.size(), start, thr));
+    end
+    check_resolved();
+  endtask
+
   task automatic test_fast();
     $display("fast: four users, three paths each, chips at 1.25 cycles");
     fast = 1;
@@ -1458,6 +1513,7 @@ module sched_tb;
       "between": test_between();
       "startchip": test_startchip();
       "flushopen": test_flushopen();
+      "idlestart": test_idlestart();
       "random": test_random();
       "regs":   test_regs();
       default:  fail({"unknown test ", test_name});
