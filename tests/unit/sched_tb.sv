@@ -270,9 +270,9 @@ module sched_tb;
     expected_x = x;
   endfunction
 
-  // cycles from a ready chip or flush to the last application it causes
+  // cycles from a flush to the application of the last of USERS pending commits
   function automatic int apply_limit();
-    apply_limit = 2 * (4 * USERS + 10) + 16 * USERS;
+    apply_limit = 2 * (4 * USERS + 10) + USERS + 6 + 13 * (USERS - 1);
   endfunction
 
   // chips that can pass while a ready event or flush is still being acted on
