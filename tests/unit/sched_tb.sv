@@ -176,6 +176,7 @@ module sched_tb;
     logic [23:0] code;
     bit          window_ok;
     int          state;
+    bit          contested;
   } job_t;
 
   typedef struct {
@@ -184,6 +185,7 @@ module sched_tb;
     int expected;
     int base;
     int thr;
+    bit contested;
   } open_t;
 
   typedef struct {
@@ -224,6 +226,10 @@ module sched_tb;
   int        m_due_fc [USERS];
   longint    m_due_cycle [USERS];
   bit        m_commit_write [USERS];
+  bit        m_contest [USERS];
+  bit        m_contest_used [USERS];
+  int        m_contest_fc [USERS];
+  longint    m_contest_cycle [USERS];
   bit        m_enable = 0;
   bit        enable_write = 0;
   bit        enable_value = 0;
@@ -273,6 +279,36 @@ module sched_tb;
   // cycles from a flush to the application of the last of USERS pending commits
   function automatic int apply_limit();
     apply_limit = 2 * (4 * USERS + 10) + USERS + 6 + 13 * (USERS - 1);
+  endfunction
+
+  // A start ready chip accepted in the scan round that holds an idle user's COMMIT
+  // makes the user count as running, and the round's phase is not seen at the ports.
+  function automatic bit start_near(int u);
+    start_near = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      int d;
+      d = modulo(m_off[u][p] + 7680 * m_k[u] + 2624 - last_fc, 38400);
+      if (m_enable && m_en[u][p] && d > 0 && d * (fast ? 1 : chip_gap + 1) <= 4 * USERS + 10) start_near = 1'b1;
+    end
+  endfunction
+
+  // settle a contested start as applied at once or as started, and tell whether it was used
+  function automatic bit settle_contest(int u, bit at_once);
+    settle_contest = m_contest_used[u];
+    m_contest[u] = 1'b0;
+    foreach (jobs[i]) begin
+      if (jobs[i].user == u && jobs[i].contested) begin
+        jobs[i].contested = 1'b0;
+        if (at_once && jobs[i].state == PENDING) jobs[i].state = FLUSHED;
+      end
+    end
+    for (int i = opens.size() - 1; i >= 0; i--) begin
+      if (opens[i].user == u && opens[i].contested) begin
+        opens[i].contested = 1'b0;
+        if (at_once) opens.delete(i);
+      end
+    end
+    m_contest_used[u] = 1'b0;
   endfunction
 
   // chips that can pass while a ready event or flush is still being acted on
@@ -328,6 +364,7 @@ module sched_tb;
         j.code = m_code[u];
         j.window_ok = (vc >= 2625);
         j.state = PENDING;
+        j.contested = m_contest[u];
         jobs.push_back(j);
         if (s % 3 == 0 && !m_open[u]) begin
           open_t o;
@@ -339,6 +376,7 @@ module sched_tb;
           o.expected = 3 * count;
           o.base = modulo(j.c0 - spread(m_off[u][p], m_off[u][0]), 10240);
           o.thr = m_thr[u];
+          o.contested = m_contest[u];
           opens.push_back(o);
           m_open[u] = 1'b1;
         end
@@ -361,6 +399,7 @@ module sched_tb;
       m_run[u] = '0;
       m_last[u] = '0;
       m_open[u] = 1'b0;
+      if (m_contest[u]) void'(settle_contest(u, 1'b0));
       if (m_pending[u]) begin
         make_due(u, fc);
         m_due_cycle[u] = cycle;
@@ -428,6 +467,7 @@ module sched_tb;
           end
           if (age >= 1800) fail($sformatf("job user %0d path %0d started %0d chips after ready", job_user, job_path, age));
           if (!jobs[found].window_ok) fail("job with an invalid window was started");
+          if (jobs[found].contested) m_contest_used[jobs[found].user] = 1'b1;
           jobs[found].state = DISPATCHED;
           if (verbose) $display("start at chip %0d fc %0d: user %0d path %0d slot %0d age %0d lane %b", chips_seen, last_fc,
                                 job_user, job_path, job_slot, age, job_valid);
@@ -462,6 +502,7 @@ module sched_tb;
           if (age > 1800 + drop_slack() || (!jobs[found].window_ok && age > event_slack())) begin
             fail($sformatf("drop of user %0d path %0d came %0d chips after ready", jobs[found].user, jobs[found].path, age));
           end
+          if (jobs[found].contested) m_contest_used[jobs[found].user] = 1'b1;
           jobs[found].state = DROPPED;
           if (verbose) $display("drop at chip %0d fc %0d: user %0d path %0d slot %0d age %0d window %0d", chips_seen, last_fc, jobs[found].user, jobs[found].path,
                                 jobs[found].slot, age, jobs[found].window_ok);
@@ -487,6 +528,7 @@ module sched_tb;
                            sf_open_user, sf_open_subframe, sf_open_expected, sf_open_base, sf_open_thr,
                            opens[found].subframe, opens[found].expected, opens[found].base, opens[found].thr));
           end
+          if (opens[found].contested) m_contest_used[opens[found].user] = 1'b1;
           opens.delete(found);
         end
         if (sf_resync) fail($sformatf("subframe latch of user %0d in the cycle of the combiner resync", sf_open_user));
@@ -513,6 +555,10 @@ module sched_tb;
           if (verbose) $display("apply at chip %0d fc %0d: user %0d", chips_seen, last_fc, u);
           apply_cycle[u] = cycle;
           apply_chip[u] = chips_seen;
+          if (m_contest[u]) begin
+            if (settle_contest(u, 1'b1)) fail($sformatf("user %0d applied at once after its start subframe had begun", u));
+            make_due(u, m_contest_fc[u]);
+          end
           if (!m_pending[u]) begin
             fail($sformatf("user %0d applied without a pending commit", u));
           end else if (!m_due[u]) begin
@@ -586,12 +632,25 @@ module sched_tb;
         if (m_commit_write[u]) begin
           m_commit_write[u] = 1'b0;
           m_pending[u] = 1'b1;
-          if (m_run[u] == '0) make_due(u, last_fc);
+          if (m_run[u] == '0 && start_near(u)) begin
+            m_contest[u] = 1'b1;
+            m_contest_fc[u] = last_fc;
+            m_contest_cycle[u] = cycle;
+          end else if (m_run[u] == '0) begin
+            make_due(u, last_fc);
+          end
         end
       end
 
       // check that due commits are applied
       for (int u = 0; u < USERS; u++) begin
+        if (m_contest[u] && cycle - m_contest_cycle[u] > apply_limit()) begin
+          void'(settle_contest(u, 1'b0));
+          if (m_run[u] == '0) begin
+            make_due(u, m_contest_fc[u]);
+            m_due_cycle[u] = m_contest_cycle[u];
+          end
+        end
         if (m_due[u] && m_due_cycle[u] >= 0 && cycle - m_due_cycle[u] > apply_limit()) begin
           fail($sformatf("commit of user %0d not applied within %0d cycles of its boundary", u, apply_limit()));
           m_due_cycle[u] = -1;
@@ -1238,10 +1297,9 @@ module sched_tb;
     int offset;
     int thr;
     int start;
-    int from;
-    int found [$];
-    int leads [7];
-    $display("idlestart: an idle user's commit just before its start ready chip is applied at once");
+    int settled;
+    int leads [9];
+    $display("idlestart: an idle user's commit just before its start ready chip");
     offset = 1000;
     thr = 100;
     reg_write('h004, 32'd1);
@@ -1251,40 +1309,60 @@ module sched_tb;
     reg_write('h00C, 32'h0000_0001);
     start = 0;
 
-    // Commit 1 to 15 chips before the slot-0 ready chip of the subframe the user waits for.
-    // The scan round drifts against the chips from one subframe to the next, so the
-    // positions also meet the round at different phases.
-    leads = '{1, 2, 3, 5, 8, 12, 15};
+    // Commit 1 to 25 chips before the slot-0 ready chip of the subframe the user waits
+    // for. Within one scan round (74 cycles, under 19 chips) the commit is applied at
+    // once or the start counts and the commit waits for that subframe's close. The
+    // round drifts against the chips, so the positions meet it at different phases.
+    leads = '{1, 2, 3, 5, 8, 12, 15, 20, 25};
     foreach (leads[i]) begin
       int ready_fc;
+      int from;
+      int applied;
+      int old_thr;
+      int found;
       ready_fc = modulo(offset + 7680 * start + 2624, 38400);
-      $display("idlestart: commit %0d chips before the start ready chip of subframe %0d at frame chip %0d", leads[i],
-               start, ready_fc);
+      old_thr = thr;
       thr += 10;
       wait_fc(modulo(ready_fc - 200, 38400));
       reg_write('h408, 32'(thr));
       wait_fc(modulo(ready_fc - leads[i], 38400));
       from = latches.size();
+      applied = applies;
       reg_write('h00C, 32'h0000_0001);
       wait_chips(apply_limit() / (chip_gap + 1) + 2);
-      expect_commit(0, 1'b0, $sformatf("after a commit %0d chips before the start ready chip", leads[i]));
+      found = first_latch(0, from);
+      if (applies > applied) begin
+        $display("idlestart: commit %0d chips before the start ready chip of subframe %0d applied at once", leads[i], start);
+        if (found >= 0) begin
+          fail($sformatf("commit %0d chips before the start ready chip: subframe %0d opened with thr %0d, then applied at once",
+                         leads[i], latches[found].subframe, latches[found].thr));
+        end
+        start = (start + 1) % 5;
+      end else begin
+        $display("idlestart: commit %0d chips before the start ready chip of subframe %0d waits for its close", leads[i], start);
+        if (4 * leads[i] - 2 > 4 * USERS + 10) begin
+          fail($sformatf("commit %0d chips before the start ready chip not applied at once", leads[i]));
+        end
+        if (found < 0 || latches[found].subframe != start || latches[found].thr != old_thr) begin
+          fail($sformatf("commit %0d chips before the start ready chip neither applied nor followed by subframe %0d (thr %0d)",
+                         leads[i], start, old_thr));
+        end
+        expect_commit(0, 1'b1, "after its start subframe opened");
 
-      // check that the old start subframe never opens
-      wait_chips(100);
-      if (first_latch(0, from) >= 0) begin
-        fail($sformatf("commit %0d chips before the start ready chip: subframe %0d still opened with thr %0d", leads[i],
-                       latches[first_latch(0, from)].subframe, latches[first_latch(0, from)].thr));
+        // check the application at the close of the started subframe
+        wait_fc(modulo(ready_fc + 5120, 38400));
+        wait_chips(apply_limit() / (chip_gap + 1) + 2);
+        expect_commit(0, 1'b0, "after the close of the started subframe");
+        start = (start + 2) % 5;
       end
-      start = (start + 1) % 5;
+      settled = latches.size();
     end
 
-    // check that the last context starts at the subframe after the last old start
+    // check that the last context starts at its start subframe
     wait_fc(modulo(offset + 7680 * start + 2624 + 100, 38400));
-    for (int k = from; k < latches.size(); k++) begin
-      if (latches[k].user == 0) found.push_back(k);
-    end
-    if (found.size() != 1 || latches[found[0]].subframe != start || latches[found[0]].thr != thr) begin
-      fail($sformatf("%0d latches after the last commit, expected one for subframe %0d (thr %0d)", found.size(), start, thr));
+    if (first_latch(0, settled) < 0 || latches[first_latch(0, settled)].subframe != start
+        || latches[first_latch(0, settled)].thr != thr) begin
+      fail($sformatf("after the last commit no latch for subframe %0d with thr %0d", start, thr));
     end
     check_resolved();
   endtask
@@ -1478,6 +1556,10 @@ module sched_tb;
       m_due_fc[u] = 0;
       m_due_cycle[u] = -1;
       m_commit_write[u] = 0;
+      m_contest[u] = 0;
+      m_contest_used[u] = 0;
+      m_contest_fc[u] = 0;
+      m_contest_cycle[u] = -1;
       apply_cycle[u] = -1;
       apply_chip[u] = -1;
       for (int p = 0; p < 4; p++) begin
