@@ -106,6 +106,9 @@ module sched_tb;
 
   bit     chips_on = 0;
   bit     resync_request = 0;
+  // Chips come faster than the interface limit of one every 12.5 cycles. The rules
+  // checked here are counted in chips and the lanes are bench models, so the load
+  // that sets the limit is not present.
   int     chip_gap = 3;
   bit     fast = 0;
   int     gap_left = 0;
