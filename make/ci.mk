@@ -11,10 +11,10 @@ UNIT_SCRIPTS ?= $(wildcard tests/unit/run_*.sh)
 CI_UNIT_SCRIPTS := tests/unit/run_infra.sh tests/unit/run_lane.sh
 
 # Steps, each a make target
-CI_STEPS := bench model-test unit-ci place check-placed equiv check-floorplan early
+CI_STEPS := bench runs model-test unit-ci place check-placed equiv check-floorplan early
 CI_AFTER_PLACE := check-placed equiv check-floorplan early
 
-.PHONY: ci unit unit-ci model-test bench equiv check-placed
+.PHONY: ci unit unit-ci model-test bench runs equiv check-placed
 
 # Run every step, even after a failure, and fail at the end
 # The sign-off bench runs beside the other steps, and the early sign-off beside the
@@ -32,6 +32,7 @@ ci:
 		echo "ci: $$name $$result after $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$$name.log"; \
 	}; \
 	step bench & bench_pid=$$!; \
+	step runs & runs_pid=$$!; \
 	step model-test; \
 	step unit-ci; \
 	step place; \
@@ -45,6 +46,7 @@ ci:
 		for name in $(CI_AFTER_PLACE); do printf '%-16s %s  not run, placement failed\n' $$name FAIL > $(CI_DIR)/$$name.result; done; \
 	fi; \
 	wait $$bench_pid; \
+	wait $$runs_pid; \
 	echo "ci: summary"; \
 	for name in $(CI_STEPS); do cat $(CI_DIR)/$$name.result 2> /dev/null || printf '%-16s %s  no result\n' $$name FAIL; done \
 		| tee $(CI_DIR)/summary.txt; \
@@ -73,6 +75,12 @@ unit:
 
 unit-ci:
 	$(MAKE) --no-print-directory unit UNIT_SCRIPTS="$(CI_UNIT_SCRIPTS)"
+
+# Every top-level run, the scheduler runs beyond the sign-off bench too, and the
+# scheduler's unit bench
+runs:
+	TB_BUILD=$(CI_DIR)/tb tb/run.sh
+	WORK=$(CI_DIR)/unit_sched JOBS=2 bash tests/unit/run_sched.sh
 
 # Constraints, endpoints, macros and supplies of the placed design, in each mode
 check-placed: $(BUILD)/3_place.def
