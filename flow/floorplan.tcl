@@ -114,6 +114,21 @@ for {set i 0} {$i < 9} {incr i} {
     }
 }
 
+# Keep logic off the south corners of the channels
+# The pins low on the SRAMs' east and west faces turn round the bottom corners into the
+# south band, and the logic placed there took the tracks they need: after routing, the
+# corners of one bank held the only global-route overflow, and ECO rounds that put hold
+# buffers there could not route again. Each channel's mouth therefore reaches 40 um down
+# into the south band and 30 um under the SRAMs on both sides.
+set reach [expr {round(30.0 * $dbu)}]
+for {set i 0} {$i < 9} {incr i} {
+    lassign [lindex $edges $i] west channel_west bottom top
+    set channel_east [lindex $edges $i+1 0]
+    set blockage [odb::dbBlockage_create $block [expr {$channel_west - $reach}] [expr {$bottom - $depth}] \
+        [expr {$channel_east + $reach}] $bottom]
+    $blockage setSoft
+}
+
 source flow/pins.tcl
 source flow/grid.tcl
 source flow/scan_swap.tcl
