@@ -668,6 +668,10 @@ The lanes, scheduler and contexts fill the north band, and the writer and sample
 FIFO sit at its centre near the ``clk_cpri`` root. The combiner, decoder, result
 queue and demodulator port fill the south band, and the AHB bridge sits at the
 west end. Signals use met1 to met4 only, so nothing is routed across a macro.
+Soft blockages keep logic out of the 40 um at each end of a channel, and out of
+the south band below each channel's mouth, 40 um deep and reaching 30 um under
+the SRAMs on both sides, where the pins low on the SRAM faces turn into the
+band.
 
 =======  =====================================================
 Side     Pins

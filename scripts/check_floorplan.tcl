@@ -94,8 +94,8 @@ foreach inst $logic {
     }
 }
 set soft [llength [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? 1 : [continue]} }]]
-result keepouts [expr {![llength $intruders] && $soft == 18}] \
-    "[llength $intruders] cells inside the 20 x 10 um halos [lrange $intruders 0 2], $soft soft blockages over channel mouths (18 wanted)"
+result keepouts [expr {![llength $intruders] && $soft == 27}] \
+    "[llength $intruders] cells inside the 20 x 10 um halos [lrange $intruders 0 2], $soft soft blockages over channel mouths and their south corners (27 wanted)"
 
 # Pin sides
 proc side {bterm} {
