@@ -274,6 +274,28 @@ stage does not give the figure. The records below the table say what each run de
      - 0 (sign-off routing, LVS and DRC)
      - 93,950 logic
      - 1.073
+   * - R23a scheduler repair, first try
+     - 14256ca
+     - 3
+     - mend (stopped): the ECO's shift round and the mend stage did not route
+     - +0.420 (flow, routing)
+     - 0
+     - +0.090 (flow, routing, ff)
+     - 8 (routing)
+     - 12,900 (mend)
+     - 69,747 synthesised
+     - not counted
+   * - R23 scheduler repair
+     - 87c26df (flow of d269831)
+     - 3
+     - GDS; sign-off not finished, antenna failed
+     - +0.390 (flow)
+     - 0
+     - +0.080 (flow)
+     - 0
+     - 0 (flow); sign-off drc not reported
+     - 69,747 synthesised
+     - not counted
 
 Records
 =======
@@ -310,3 +332,5 @@ Records
   tree trials R21a and R21b at the routing stage.
 * ``r22_rerun.rst``: the clean rerun of the flow after the layout hooks, which repeated
   R19's layout and gave SIGNOFF PASS.
+* ``r23_scheduler.rst``: the layout of the scheduler repair, the first try that did not
+  route at the south corners of bank 6, the corner blockages, and the sign-off run.

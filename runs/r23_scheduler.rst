@@ -1,0 +1,146 @@
+R23: layout of the scheduler repair
+===================================
+
+Commit 14256ca changed ``job_sched`` so that commits are applied and start subframes
+chosen at the events that the interface specification names, and so that a flush takes
+the ready events of every chip accepted before it. Synthesis of that RTL gave 69,747
+cells with 19,078 registers, against 67,220 cells in release run R19. The layout was made
+in a clean clone with an empty build folder, in two tries. Each stage's figures below
+are the flow's own.
+
+First try (R23a)
+----------------
+
+The first try, ``make final THREADS=8`` on commit 14256ca from 00:59 UTC, placed at 49.2%
+with setup +0.95 ns at ss. Global routing after the clock trees ended with 8 tracks of
+overflow, all of them at the south-east corner of bank 6 (``route_congestion.rpt``)::
+
+    violation type: Horizontal congestion
+        comment: capacity:32 usage:33 congestion:1
+        bbox = (4685.1000, 241.5000) - (4692.0000, 248.4000) on Layer -
+
+Detailed routing still closed there, but took 1,374 s, where the whole routing stage of
+R22 took about 3 minutes, and setup at ss was +0.42 ns after routing. The ECO's func round added 340 cells and routed
+clean. Its shift round added 245 hold buffers and routed again within its time limits,
+and the router's violations rose from call to call::
+
+    eco_shift: 811 violations left, routing call 2 after removing the wires of 603 nets
+    eco_shift: 1484 violations left, routing call 3 after removing the wires of 1422 nets
+    eco_shift drc: 2848 violations, wiring faults: 0
+
+The mend stage, which routes to the end, left 1,482 violations after its first call and
+12,902 after its second, and the router stopped on its own::
+
+    [WARNING DRT-9910] 12902 violations are left after 0 rounds; this layout does not close.
+      285 at ( 4691.24 244.66 ) - ( 4705.27 258.18 ): more nets than tracks
+      139 at ( 4270.27 244.90 ) - ( 4283.89 255.75 ): more nets than tracks
+
+Both places lie at the bottom corners of bank 6 (x 4,277.5 to 4,694.1 um, bottom edge at
+249.2 um). The pins low on the SRAM's east and west faces turn round these corners into
+the south band, and the band's logic reached up to the 10 um halo below the SRAM, where
+cell density was 40 to 72%. The run was stopped at 02:50 UTC, before the final ECO.
+
+Fix
+---
+
+Commit d269831 adds a soft blockage below each channel's mouth in the south band, 40 um
+deep and reaching 30 um under the SRAMs on both sides, beside the existing blockages of
+the 40 um at each end of a channel (27 soft blockages in all, commit 87c26df holds the
+floorplan check to that count).
+
+Second try (R23)
+----------------
+
+``make final THREADS=12`` on the same clone, moved to commit d269831, from 02:53 UTC. Only
+the floorplan and later stages were redone, and the clone was moved on to commit 87c26df
+(the floorplan check and the specification) before sign-off, which changes no stage's
+input.
+
+===========  ===========  ==========================================================
+Stage        Ended (UTC)  Result (flow's figures)
+===========  ===========  ==========================================================
+placement    02:54:17     49.4% utilisation, setup +1.39 ns at ss
+clock tree   02:56:16     clk_core insertion mean 3.393 ns, max 3.636 ns at ss
+routing      02:59:17     global route without overflow, detailed routing in 150 s
+                          with no violation; setup +0.83 ns at ss, hold +0.08 ns
+ECO          03:54:21     func 282 cells, shift 186 cells; 25 router violations left
+mend         04:22:15     17 cells; 0 violations, 3 slew or load misses left
+final ECO    04:25:06     1 round; 0 violations, 0 misses, setup +0.390 ns, hold
+                          +0.080 ns; shift setup +7.910 ns
+GDS          04:28:49
+===========  ===========  ==========================================================
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_RECORD=1`` started the whole sign-off run on four cores
+at 04:29 UTC, with nothing else on the machine. The run had not ended when this record was written (06:22 UTC); the checks below had reported by then, and the ones missing from the list had not. From
+``build/checks/signoff.log``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  crossings    8 of 8 items passed, 1135 s
+    PASS  bench        18 of 18 items passed, 1326 s
+    PASS  grid         7 of 7 items passed, 1393 s
+    PASS  placement    4 of 4 items passed, 1836 s
+    FAIL  antenna      0 of 1 items passed, 1955 s
+    PASS  coverage     3 of 3 items passed, 1992 s
+    PASS  macros       7 of 7 items passed, 3792 s
+    PASS  lvs          10 of 10 items passed, 4716 s
+    PASS  power        6 of 6 items passed, 5766 s
+    PASS  rtl          7 of 7 items passed, 6426 s
+    PASS  gatesim      24 of 24 items passed, 6568 s
+
+The antenna report names the SRAM pin and the met4 wire on it::
+
+    Pin:   u_bank\[9\].u_sram/din0[8] (sky130_sram_2kbyte_1rw1r_32x512_8)
+      Layer: met4
+        Partial area ratio: 1905.20
+        Required ratio:  400.00 (Side area) (VIOLATED)
+
+The flow's own antenna check after the final ECO round counted no violation
+(``final_eco_1 drc: 0 violations, antennas 0``), so the flow placed no diode on this net.
+Why the two checks differ on this net was not found in this run: the flow's check was
+not run again on the final database while the sign-off run held the machine's memory.
+The fix is a diode at the pin, placed by an ECO stage on the routed database. That stage
+has not been written.
+
+Own checks
+----------
+
+``make signoff`` runs the project's own checks after the sign-off command, so they had
+not run when this record was written. The clock-tree check was run by hand at 06:20 UTC
+on ``6_final.def`` with the sign-off run's ss extraction, in both modes::
+
+    clk_core   core       18617     20      8     3.165     4.139    0.974  FAIL skew over 0.6, insertion over 3.5 (estimate)
+    test_clk   spread   0.629 ns between the insertions of core 4.187, cpri 3.559, hclk 3.838 (limit 0.6)  FAIL
+
+So the trees miss the ss targets as R19's did (clk_core 3.036 to 4.157 ns, skew
+1.121 ns; shift spread 0.659 ns). The tt and ff clock checks, hold buffers, utilisation,
+floorplan and scan on the final layout, the four-state reset runs and the scan shift run
+were not run on R23. The floorplan check passed on R23's placement (CI on commit
+87c26df and a run by hand on the placed DEF, 27 soft blockages). ``runs/signoff.csv``
+still holds R19's figures, because the sign-off run did not reach its end and record
+them.
+
+Before and after
+----------------
+
+=======================================  ===============  ==============================
+Figure                                   R19 (6f053c6)    R23 (87c26df)
+=======================================  ===============  ==============================
+Synthesised cells                        67,220           69,747
+Placement utilisation (flow)             not recorded     49.4%
+Global-route overflow after routing      0                0 (R23a: 8)
+Final ECO rounds                         6                1
+Flow's final setup, ss                   +0.140 ns        +0.390 ns
+Flow's final hold                        +0.090 ns        +0.080 ns
+clk_core at ss (own check)               3.036 to 4.157   3.165 to 4.139 ns
+Sign-off                                 SIGNOFF PASS     antenna FAIL, run not finished
+=======================================  ===============  ==============================
+
