@@ -293,7 +293,7 @@ stage does not give the figure. The records below the table say what each run de
      - 0
      - +0.080 (flow)
      - 0
-     - 0 (flow); sign-off drc not reported
+     - 0 (flow and sign-off drc)
      - 69,747 synthesised
      - not counted
 

@@ -74,7 +74,7 @@ Sign-off
 --------
 
 ``make signoff THREADS=12 SIGNOFF_RECORD=1`` started the whole sign-off run on four cores
-at 04:29 UTC, with nothing else on the machine. The run had not ended when this record was written (06:22 UTC); the checks below had reported by then, and the ones missing from the list had not. From
+at 04:29 UTC, with nothing else on the machine. The run had not ended when this record was written (06:23 UTC); the checks below had reported by then, and the ones missing from the list had not. From
 ``build/checks/signoff.log``::
 
     N/A   frozen       the configuration freezes nothing
@@ -95,6 +95,7 @@ at 04:29 UTC, with nothing else on the machine. The run had not ended when this 
     PASS  power        6 of 6 items passed, 5766 s
     PASS  rtl          7 of 7 items passed, 6426 s
     PASS  gatesim      24 of 24 items passed, 6568 s
+    PASS  drc          3 of 3 items passed, 6806 s
 
 The antenna report names the SRAM pin and the met4 wire on it::
 
