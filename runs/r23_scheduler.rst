@@ -74,7 +74,7 @@ Sign-off
 --------
 
 ``make signoff THREADS=12 SIGNOFF_RECORD=1`` started the whole sign-off run on four cores
-at 04:29 UTC, with nothing else on the machine. The run had not ended when this record was written (06:23 UTC); the checks below had reported by then, and the ones missing from the list had not. From
+at 04:29 UTC, with nothing else on the machine. The run had not ended when this record was written (06:31 UTC); the checks below had reported by then, and the ones missing from the list had not. From
 ``build/checks/signoff.log``::
 
     N/A   frozen       the configuration freezes nothing
@@ -96,6 +96,10 @@ at 04:29 UTC, with nothing else on the machine. The run had not ended when this 
     PASS  rtl          7 of 7 items passed, 6426 s
     PASS  gatesim      24 of 24 items passed, 6568 s
     PASS  drc          3 of 3 items passed, 6806 s
+    PASS  parasitics   3 of 3 items passed, 7280 s
+    PASS  electrical   19 of 19 items passed, 7280 s
+    PASS  slack        42 of 42 items passed, 7288 s
+    PASS  corners      12 of 12 items passed, 7289 s
 
 The antenna report names the SRAM pin and the met4 wire on it::
 
