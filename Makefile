@@ -18,7 +18,7 @@ export BUILD
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(FILE_LIST) 2>/dev/null)
 
-.PHONY: synth floorplan place cts route final eco final_eco early check-floorplan picture clean FORCE
+.PHONY: synth floorplan place cts route final eco final_eco antenna early check-floorplan picture clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
@@ -27,6 +27,7 @@ cts: $(BUILD)/4_cts.def
 route: $(BUILD)/5_route.def
 eco: $(BUILD)/5_eco.def
 final_eco: $(BUILD)/5_final_eco.def
+antenna: $(BUILD)/5_antenna.def
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # Stamp of the inputs' content
@@ -125,8 +126,29 @@ $(BUILD)/5_final_eco.def: $(BUILD)/final_eco.stamp
 	$(LAYOUT) flow/final_eco.tcl 2>&1 | tee $(BUILD)/final_eco.log
 	test -s $@
 
+# Antenna ECO: the pins that OpenROAD's antenna checker reads as violated
+# The layout tool's own check passed a net that OpenROAD's checker fails, so OpenROAD
+# checks the final ECO's DEF, the layout tool mends the pins it lists, and OpenROAD
+# checks the result, which must be clean.
+ANTENNA_SCRIPTS := flow/setup.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/npc_padding.tcl flow/clocks.tcl flow/repair_free.tcl \
+	flow/eco_round.tcl flow/antenna.tcl flow/antenna_check.tcl flow/timing.tcl
+
+$(BUILD)/antenna.stamp: $(BUILD)/5_final_eco.def constraints/func.sdc constraints/shift.sdc $(ANTENNA_SCRIPTS) FORCE
+	$(call stamp)
+
+$(BUILD)/5_antenna.def: $(BUILD)/antenna.stamp
+	mkdir -p $(BUILD)/reports
+	ANTENNA_DEF=$(BUILD)/5_final_eco.def ANTENNA_REPORT=$(BUILD)/reports/final_eco_open_antennas.rpt \
+		ANTENNA_PINS=$(BUILD)/antenna_pins.txt $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/antenna_check.tcl \
+		2>&1 | tee $(BUILD)/antenna_check.log
+	ANTENNA_PINS=$(BUILD)/antenna_pins.txt $(LAYOUT) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna.log
+	ANTENNA_DEF=$(BUILD)/5_antenna.def ANTENNA_REPORT=$(BUILD)/reports/antenna_open_antennas.rpt \
+		ANTENNA_PINS=$(BUILD)/antenna_pins_left.txt ANTENNA_CLEAN=1 $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+		flow/antenna_check.tcl 2>&1 | tee $(BUILD)/antenna_recheck.log
+	test -s $@
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final.stamp: $(BUILD)/5_final_eco.def flow/setup.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/finish.tcl FORCE
+$(BUILD)/final.stamp: $(BUILD)/5_antenna.def flow/setup.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/finish.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/6_final.def: $(BUILD)/final.stamp

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/setup.tcl
-read_db $build/5_final_eco.odb
+read_db $build/5_antenna.odb
 
 # Fill the rows
 # Plain fill cells only, because decap cells placed after routing can break spacing to
