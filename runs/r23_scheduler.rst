@@ -115,8 +115,82 @@ not run again on the final database while the sign-off run held the machine's me
 The fix is a diode at the pin, placed by an ECO stage on the routed database. That stage
 has not been written.
 
-Own checks
-----------
+Antenna stage
+-------------
+
+The flow's antenna check and OpenROAD's checker disagree on ``net130884``. On the final
+ECO's layout, the layout tool's ``check_antennas`` counted 0 violations on that net,
+whether it read the database or the DEF. OpenROAD's ``check_antennas``, run on the same
+DEF with the same LEFs, counted one violation. The net runs from a repair buffer
+(``load_slew130884``) to the scan input of ``u_bank[9].p0_wdata_q[19]`` over 69.5 um of
+met4, and a met3 branch with a 0.6 um met4 stub reaches the SRAM pin, which lies on met4.
+OpenROAD's checker judges the SRAM gate (0.06 um2) from met4 upward and sets its met4
+side-area limit at 400, which is the limit for a gate with no diffusion. At the flop's
+gate it sets 2,778.20, so there it counts the driver's diffusion. A trial by hand in
+OpenROAD on the sign-off database joined a ``diode_2`` to the net at the driver's pin: the
+SRAM pin's via3 limit rose from 22.04 to 37.69, and its met4 limit stayed at 400. A
+diode therefore does not mend this pin under that checker. Less met4 on the SRAM pin's
+net does.
+
+Commit e5f3d81 adds a stage between the final ECO and the fill
+(``make antenna``). OpenROAD's checker reads the final ECO's DEF
+(``flow/antenna_check.tcl``) and lists the violated pins. The layout tool then puts a
+``buf_2`` beside each listed SRAM input, which takes the pin off the long net, and
+reroutes the changed nets (``flow/antenna.tcl``, one repair round of
+``flow/eco_round.tcl``). OpenROAD checks the result again, and the stage fails if any
+violation is left. The stage also stops on a standard-cell pin, which it does not mend.
+From ``build/flow/antenna.log`` and ``antenna_recheck.log`` on R23::
+
+    antenna check: net130884 u_bank\[9\].u_sram din0[8] sky130_sram_2kbyte_1rw1r_32x512_8
+    antenna: 1 cells added, 2 nets to route again
+    antenna drc: 0 violations, wiring faults: 0
+    antenna: u_bank\[9\].u_sram/din0[8] now on antenna_net164392, driven by antenna_buffer166853 at (6682.88, 413.44) um
+    antenna timing ss: clk_core period  13.020  WNS   0.390  TNS      0.000  failing endpoints 0
+    antenna timing ff: worst hold slack   0.080  TNS     0.000  failing endpoints 0
+    antenna_shift timing ss: test_clk period  40.000  WNS   7.910  TNS      0.000  failing endpoints 0
+    antenna check: 0 nets, 0 pins violated in build/flow/5_antenna.def
+
+The flow's figures are unchanged by the stage: setup +0.390 ns, hold +0.080 ns (ff),
+shift +7.910 ns. The legaliser put the buffer 20 um east of the SRAM's edge, where
+8 um was asked for. The short net that joins the buffer to the pin routed with little
+met4. The stage has no rule that keeps met4 off that net, and the OpenROAD check after
+the stage is what guards it. Before the stage was added to the flow, the check with
+ANTENNA_CLEAN=1 was run on the final ECO's DEF, the bad input, and failed as it
+should (``Error: antenna_check.tcl, 56 1 antenna violations left``, exit status 1).
+``make final`` then redid only the antenna stage, the fill and the GDS (GDS at 07:40 UTC).
+
+Sign-off after the antenna stage
+--------------------------------
+
+A whole sign-off run from 07:43 UTC on commit e5f3d81 passed every check it reached
+except antenna, whose only failed item was the pending row (``nothing fails under the
+pending row edpcch_det:antenna: remove the row``; the antenna report found 0 violations).
+It was stopped at 08:52 UTC. Commit 64c7d37 removed the row, and ``make signoff
+THREADS=12 SIGNOFF_RECORD=1`` ran again on the same layout from 09:12 UTC, with nothing
+else on the machine but the layout picture (``make picture``, 11:35 UTC). From
+``build/checks/signoff.log``::
+
+    PASS  antenna      1 of 1 items passed, 3386 s
+    PASS  lvs          10 of 10 items passed, 4098 s
+    PASS  drc          3 of 3 items passed, 6372 s
+    PASS  slack        42 of 42 items passed, 7463 s
+    PASS  mutants      2 of 2 items passed, 7914 s
+    PASS  clocks       16 of 16 items passed, 8348 s
+    PASS  routing      6 of 6 items passed, 9106 s
+    SIGNOFF PASS edpcch_det: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's figures. The own checks ran after it:
+clock trees FAIL at ss in both modes (clk_core 3.165 to 4.139 ns, skew 0.974 ns; shift
+test_clk 4.187, 3.559 and 3.838 ns, 0.629 ns apart), PASS at tt and ff in both modes; hold
+buffers PASS (0.68% of standard-cell area); utilisation PASS (48.56%); floorplan and scan
+PASS; four-state reset on the RTL and the final netlist PASS; scan shift PASS. So
+``make signoff`` ends with an error, from the own clock-tree check alone.
+
+Not run on this layout: ``make views check-views hold-causes`` (doc/integration.rst
+keeps R19's figures), ``.ci/run`` on commits after 87c26df, and ``--release``.
+
+Own checks before the antenna stage
+-----------------------------------
 
 ``make signoff`` runs the project's own checks after the sign-off command, so they had
 not run when this record was written. The clock-tree check was run by hand at 06:20 UTC
@@ -146,6 +220,6 @@ Final ECO rounds                         6                1
 Flow's final setup, ss                   +0.140 ns        +0.390 ns
 Flow's final hold                        +0.090 ns        +0.080 ns
 clk_core at ss (own check)               3.036 to 4.157   3.165 to 4.139 ns
-Sign-off                                 SIGNOFF PASS     antenna FAIL, run not finished
+Sign-off                                 SIGNOFF PASS     SIGNOFF PASS (e5f3d81 layout)
 =======================================  ===============  ==============================
 
