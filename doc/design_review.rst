@@ -367,7 +367,8 @@ state of each.
        4.236 ns insertion and 1.197 ns skew at ss on the sign-off extraction.
        Run R13 kept the leaves at clkinv_8 for the clock-pin slew limit:
        4.149 ns and 1.116 ns at ss, skew 0.592 ns at tt.
-     - ``scripts/clock_tree_check.tcl`` on the final layout (runs R11 to R13)
+     - ``scripts/clock_tree_check.tcl`` on the final layout (run R23: 4.139 ns
+       insertion and 0.974 ns skew at ss)
      - Open
    * - LF-12
      - medium
@@ -406,9 +407,9 @@ state of each.
        mend stage's own repair, on nets its last routing calls rerouted;
        2 pins on one net in run R15, a net behind ``scan_en`` that case
        analysis held constant, so the final ECO counted no miss there; none
-       in release run R19)
-     - Fixed in the flow (release run R19, commit 6f053c6: no pin over the
-       limit at any corner). The final ECO counts and repairs slew with the
+       in runs R19 and R23)
+     - Fixed in the flow (run R23: no pin over the limit at any corner). The
+       final ECO counts and repairs slew with the
        test ports free (commit cd13b18), runs up to six rounds (commit
        3b9fee1) and leaves global-route overflow to the router (commit
        6f053c6); see ``runs/r19_release.rst``. Trials R18 and R20 on another
@@ -473,7 +474,7 @@ column gives the state of each.
        cells and wide wire on the root, node and column nets.
      - ``scripts/clock_tree_check.tcl`` on the sign-off extraction, both modes,
        ss, tt and ff
-     - Open (release run R19: 4.157 ns at ss; R15: 4.158 ns; R13: 4.149 ns)
+     - Open (run R23: 4.139 ns at ss)
    * - TR-2
      - high
      - The gated tree leaves the free tree at the mux, so paths from free
@@ -495,7 +496,7 @@ column gives the state of each.
      - Lockup latches where a chain passes between trees, and no leg padding,
        with the functional paths between trees untimed in shift.
      - Sign-off timing in shift at ss, tt and ff; scan shift simulation
-     - Open (release run R19: shift insertions 0.659 ns apart at ss; R15: 0.660 ns; R13: 0.652 ns)
+     - Open (run R23: shift insertions 0.629 ns apart at ss)
    * - TR-4
      - high
      - The west and east halves are not alike about the mux (two outer
@@ -527,9 +528,9 @@ column gives the state of each.
      - A length and load limit for every clock net, with repeaters and wide
        wire on the longest.
      - Sign-off electrical check (slew, capacitance) on the routed layout
-     - Open (runs R13, R15 and R19: no clock pin over 0.75 ns at ss, and no register
-       clock pin over the 150 ps clock-slew limit at tt once the leaves kept
-       clkinv_8; R12 had 11,074 such pins behind clkinv_2 leaves)
+     - Open (run R23: no clock pin over 0.75 ns at ss, and no register clock
+       pin over the 150 ps clock-slew limit at tt, worst 131 ps, with the
+       leaves kept at clkinv_8)
    * - TR-7
      - medium
      - The SRAM clock pins may lie on faces away from the channel mouths, and

@@ -72,13 +72,13 @@ the block.
 The table gives the insertion from each clock pin to the block's registers, the
 mean of early and late arrival at each register clock pin with the on-chip
 derates of sign-off applied, SRAM clock pins left out. The figures come from
-``make views`` on release run R19 (layout of commit 6f053c6), which writes them
-to ``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
-``clk_core`` registers spread over 1.07 ns, up to 3.96 ns, and the
-``test_clk`` registers reach 4.00 ns, more than the tree targets above (see
+``make views`` on run R23 (layout of the flow of commit e5f3d81), which writes
+them to ``edpcch_det_MODE.clocks.tsv`` in the views folder. Note that at ss the
+``clk_core`` registers spread over 0.92 ns, up to 3.94 ns, and the
+``test_clk`` registers reach 3.99 ns, more than the tree targets above (see
 open items).
 
-.. list-table:: Insertion delay in ns, mean (earliest to latest register), release run R19 (commit 6f053c6)
+.. list-table:: Insertion delay in ns, mean (earliest to latest register), run R23
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -89,24 +89,24 @@ open items).
      - ff_n40C_1v95
    * - ``clk_core``
      - func
-     - 3.56 (2.89 to 3.96)
-     - 1.97 (1.61 to 2.18)
-     - 1.29 (1.07 to 1.41)
+     - 3.61 (3.02 to 3.94)
+     - 2.01 (1.70 to 2.19)
+     - 1.32 (1.11 to 1.45)
    * - ``clk_cpri``
      - func
-     - 1.60 (1.59 to 1.61)
-     - 0.87 (0.87 to 0.88)
-     - 0.58 (0.58 to 0.58)
+     - 1.21 (1.21 to 1.21)
+     - 0.66 (0.66 to 0.66)
+     - 0.44 (0.44 to 0.44)
    * - ``hclk``
      - func
-     - 2.91 (2.86 to 2.94)
-     - 1.62 (1.58 to 1.63)
-     - 1.06 (1.03 to 1.07)
+     - 1.98 (1.97 to 2.00)
+     - 1.10 (1.09 to 1.11)
+     - 0.74 (0.73 to 0.74)
    * - ``test_clk``
      - shift
-     - 3.59 (2.93 to 4.00)
-     - 1.99 (1.63 to 2.20)
-     - 1.30 (1.08 to 1.43)
+     - 3.66 (3.07 to 3.99)
+     - 2.03 (1.72 to 2.22)
+     - 1.34 (1.13 to 1.47)
 
 The sample inputs are timed from the ``clk_cpri`` pin of the block, because the
 front end launches from that clock at the boundary. Keep the front end's launch
@@ -128,17 +128,17 @@ carries 10 fF.
 
 In the standalone SDC, each budget that counts from the mean clock arrival is
 written with ``-reference_pin`` on the register whose arrival lies nearest the
-mean at all three corners. On release run R19 (layout of commit 6f053c6) every
-reference arrival lies within 4 ps of its clock's mean. The timer then counts a
+mean at all three corners. On run R23 every reference arrival lies within 2 ps of
+its clock's mean. The timer then counts a
 ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early
 arrival. If your tools time the block without its netlist, add the reference
 register's late arrival to each ``-max`` input delay and its early arrival to
 each ``-min`` one, and take them off the output delays in the same way. The
 view check writes these arrivals for each mode and corner into
 ``check/references_MODE_CORNER.tsv`` of the views folder. The next table gives
-them for release run R19 (layout of commit 6f053c6).
+them for run R23.
 
-.. list-table:: Reference pin arrivals in ns, late / early, release run R19 (commit 6f053c6)
+.. list-table:: Reference pin arrivals in ns, late / early, run R23
    :header-rows: 1
    :widths: 8 12 38 14 14 14
 
@@ -150,28 +150,28 @@ them for release run R19 (layout of commit 6f053c6).
      - ff_n40C_1v95
    * - func
      - ``clk_core``
-     - ``u_job_sched.table_c0[60]$_DFFE_PP_/CLK``
-     - 3.736 / 3.379
-     - 2.064 / 1.867
-     - 1.358 / 1.228
+     - ``u_combiner.store[12][5][3]$_DFFE_PP_/CLK``
+     - 3.793 / 3.430
+     - 2.109 / 1.908
+     - 1.388 / 1.256
    * - func
      - ``clk_cpri``
-     - ``u_smp_fifo.entry[1][4]$_DFFE_PP_/CLK``
-     - 1.679 / 1.517
-     - 0.918 / 0.830
-     - 0.609 / 0.551
+     - ``u_smp_fifo.entry[2][0]$_DFFE_PP_/CLK``
+     - 1.269 / 1.146
+     - 0.692 / 0.626
+     - 0.464 / 0.419
    * - func
      - ``hclk``
-     - ``u_ahb_regs.hold_data[21]$_DFFE_PP_/CLK``
-     - 3.058 / 2.766
-     - 1.696 / 1.534
-     - 1.109 / 1.003
+     - ``u_cmd_fifo.entry[3][11]$_DFFE_PP_/CLK``
+     - 2.083 / 1.883
+     - 1.157 / 1.046
+     - 0.773 / 0.699
    * - shift
      - ``test_clk``
-     - ``u_combiner.store[7][9][1]$_DFFE_PP_/CLK``
-     - 3.764 / 3.404
-     - 2.090 / 1.891
-     - 1.366 / 1.236
+     - ``u_combiner.store[15][5][0]$_DFFE_PP_/CLK``
+     - 3.840 / 3.472
+     - 2.137 / 1.933
+     - 1.405 / 1.271
 
 .. list-table:: Functional mode (``edpcch_det_func.sdc``)
    :header-rows: 1
@@ -257,8 +257,7 @@ own domain, two or three edges of that domain's clock after the pin rises, and
 each crossing sees the other domains' resets through ``sync_2ff``
 synchronisers, so you need no reset synchroniser outside the block. The
 four-state reset check asserted each reset alone in mid-run on the final
-netlist of release run R19 (layout of commit 6f053c6) and found every control
-output known. In test mode the
+netlist of run R23 and found every control output known. In test mode the
 ``rst_sync`` cells pass their pins straight through, and the three reset pins
 must be held at 1 during shift.
 
@@ -277,9 +276,7 @@ release (address phase at the third edge after the rise). The bridge sees the
 core reset through its own synchroniser, which starts again with the bridge,
 so the other registers answer from the fifth edge after the rise and give ERROR
 before it. Each of these counts grows by one when ``hresetn`` rises too close
-before an ``hclk`` edge for the synchroniser to take it. Note that run R11
-(commit f72cc34) predates this behaviour and instead gives one two-cycle ERROR
-after the rise that answers no transfer.
+before an ``hclk`` edge for the synchroniser to take it.
 
 
 Power
@@ -290,17 +287,14 @@ grid uses met1 rails, met4 stripes and met5 straps, and you feed it where your
 straps meet the block: met5 at the west and east edges and met4 at the north and
 south edges. No other layer carries supply across the boundary.
 
-The block draws 202.8 mW at ss with the activity of the sustained workload
-(sign-off power check of release run R19): 80.2 mW in the logic (clock 29.2,
-sequential 43.8, combinational 7.2) and 122.6 mW in the ten SRAMs, whose figure
-is only what their typical Liberty and the sign-off configuration's 8 mW a
-macro state. Run R13's figure of 123 mW was a sum over the power check's table
-of instances, which this figure does not use; the two were not reconciled. Its
-static drop
-must stay under 3% of 1.6 V on each rail, counted from those edge feeds; on
-release run R19 it is 0.90% on ``VDD`` and 0.87% on ``VSS``, so the block uses
-30% of that budget. That is the block's share only. The drop of your grid up to the block's edges adds to
-it, so you must budget it separately.
+The block draws 206.9 mW at ss with the activity of the sustained workload
+(sign-off power check of run R23): 84.2 mW in the logic (clock 31.2, sequential
+45.2, combinational 7.9) and 122.6 mW in the ten SRAMs, whose figure is only
+what their typical Liberty and the sign-off configuration's 8 mW a macro state.
+Its static drop must stay under 3% of 1.6 V on each rail, counted from those
+edge feeds; on run R23 it is 0.90% on ``VDD`` and 0.87% on ``VSS``, so the block
+uses 30% of that budget. That is the block's share only. The drop of your grid up
+to the block's edges adds to it, so you must budget it separately.
 
 
 Test access
@@ -309,9 +303,8 @@ Test access
 Scan uses ten chains, one domain each, so no chain crosses between clock trees
 and no lockup latch is needed. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The lengths are those that the floorplan and scan check
-traced on the final layout of release run R19 (layout of commit 6f053c6). The
-scan shift check shifted random data through every chain of that run's final
-netlist with no mismatch.
+traced on the final layout of run R23. The scan shift check shifted random data
+through every chain of that run's final netlist with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +317,7 @@ netlist with no mismatch.
    * - 0 to 7
      - ``scan_in[i]`` to ``scan_out[i]``
      - clk_core
-     - 2,253 (even i), 2,254 (odd i)
+     - 2,324 (i = 0, 1, 3, 4, 6), 2,325 (i = 2, 5, 7)
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - clk_cpri
@@ -435,30 +428,31 @@ timer session with only its own corner loaded, from the standalone SDC without
 its ``set_driving_cell`` line, so that no driver is counted into the arcs. The
 models carry the sign-off derates and clock uncertainties. A model written with
 several corners loaded would take the slow corner's delays into the fast model and hide
-hold misses at the chip level. The models of release run R19 show each corner's own
-delays: the func clock-to-output of ``dmd_rd_data_valid`` is 9.18 ns at ss, 5.04 ns at
-tt and 3.34 ns at ff (first table entry of each model). Antenna diodes stay
+hold misses at the chip level. The models of run R23 show each corner's own delays:
+the func clock-to-output of ``dmd_rd_data_valid`` is 8.91 ns at ss, 4.85 ns at tt and
+3.22 ns at ff (first table entry of each model). Antenna diodes stay
 in both netlists, because their pin load is in the extraction.
 
 Two kinds of port are left out of the model comparison and listed in its
 report. A reset pin is bounded by a maximum delay that ignores clock latency,
 which a timing model cannot carry, so the model times it as a recovery check
-from the clock pin instead. On release run R19 (layout of commit 6f053c6) this
-gives the model up to 1.36 ns more slack at ff (``core_rst_n``). The unread inputs
+from the clock pin instead. On run R23 this gives the model more slack than the
+block's own timing at every reset pin, most at ``core_rst_n``: 3.71 ns at ss,
+2.05 ns at tt and 1.35 ns at ff in func mode. The unread inputs
 ``ahb_htrans[0]`` and ``ahb_hwdata[30:24]`` have no path.
 
-The checks ran on the views of release run R19 (layout of commit 6f053c6), by
-``make views check-views``, with the results below; 22 passed and 1 failed. Each
-check was also seen to fail once on a bad input, made from the views of run R11
-(commit f72cc34), as the last column says. These bad-input runs were not
-repeated on later runs.
+The checks ran on the views of run R23 (layout of the flow of commit e5f3d81), by
+``make views check-views``, with the results below; all 23 passed. Each check was
+also seen to fail once on a bad input, made from the views of run R11 (commit
+f72cc34), as the last column says. These bad-input runs were not repeated on later
+runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Check
-     - Result on release run R19
+     - Result on run R23
      - Failed on (views of run R11)
    * - LEF and GDS
      - PASS: outline equal, 218 signal pins, ``VDD`` and ``VSS`` on met4 and met5
@@ -466,21 +460,20 @@ repeated on later runs.
      - a copy of the LEF with ``ahb_hsel`` moved by one pin pitch (2.72 um)
        onto its neighbour's place: no GDS label on its LEF shape
    * - Netlists
-     - PASS: 93,960 instances to simulate (10 SRAMs among them), 159,576 for
+     - PASS: 96,419 instances to simulate (10 SRAMs among them), 162,035 for
        LVS, all on both supplies
      - a tap cell added to the simulation netlist: a physical-only cell, and
        an instance missing from the LVS netlist
    * - Liberty
-     - FAIL in shift at ss, PASS in func at ss and in both modes at tt and
-       ff: 406 port slacks each. The largest difference is at
-       ``smp_data[0]`` max in every model, where the model gives less slack
-       than the block's own timing: 50.03 ps in shift at ss, just beyond the
-       50 ps limit, 48.2 ps in func at ss, 33 to 34 ps at tt and 24 ps at
-       ff. The model errs on the safe side there (cause below). On run R15
-       the largest differences were 57 and 59 ps (``smp_data[12]``)
+     - PASS in both modes at ss, tt and ff: 406 port slacks each, no difference
+       beyond 50 ps. The largest difference is at ``ahb_hwdata[2]`` min in every
+       model, where the model gives more hold slack than the block's own timing:
+       44 ps in func and 46 ps in shift at ss, 30 and 31 ps at tt, 19 ps at ff.
+       At the same port the model gives 36 to 38 ps less setup slack at ss
+       (cause below)
      - the ss model given as the ff one: 369 port slacks beyond 50 ps
    * - SPEF
-     - PASS at every corner: no loaded net unannotated (145 drivers without
+     - PASS at every corner: no loaded net unannotated (178 drivers without
        a load have no wire)
      - the net of ``ahb_hsel`` taken out of the ff SPEF: one loaded net
        unannotated
@@ -491,19 +484,15 @@ repeated on later runs.
        netlist lacks: a warning, then the session stopped at the error
 
 
-The sample ports carry the largest differences for one reason, found by timing
-``smp_data[0]`` at ss in func on the layout of trial R18 (a layout from the same
-flow with the same figures at this port: 48 ps there, 48.2 ps on R19). The flat
-path from the port runs through two hold buffers (a ``dlygate4sd3_1`` and a
-``clkbuf_4``, 1.52 ns) to a register whose clock arrives 1.35 ns after the
-``clk_cpri`` pin, so the block needs 0.590 ns of setup at the port. The model
-gives 0.655 ns at the same input and clock transitions (0.19 and 0.23 ns). At
-zero transitions its table gives 0.653 ns, which is the path's own figure for
-ideal edges, and its dependence on the clock transition follows the path; but
-from zero to 0.19 ns of input transition the table adds 0.10 ns, where the
-path's data delay grows by 0.03 ns. The model writer thus overstates the effect
-of the input transition on these ports, whose 0.08 pF port net feeds a delay
-cell. No fix was made; the difference is on the safe side.
+The AHB write-data ports carry the largest differences. At ss in func, the flat hold
+path from ``ahb_hwdata[2]`` on run R23 runs from the port over a 0.12 pF net into a
+``buf_2`` repair buffer and an ``a22o_1`` to ``u_ahb_regs.hold_data[2]``, with 2.013 ns
+of hold slack; the model gives 2.056 ns. So the model's arcs give this port more
+delay on both edges than the flat path does: its hold figure errs on the unsafe side
+by up to 46 ps, and its setup figure on the safe side. Against the port budgets the
+block's own hold slack at the ``ahb_hwdata`` ports is at least 1.147 ns (shift, ff)
+and 1.590 ns at ss, so the difference matters only where your input changes well
+before the budget's minimum. The model's tables were not traced further.
 
 SRAM timing views
 =================
@@ -525,8 +514,8 @@ on a signal net. Each buffer goes to the first cause that applies (scan, ports,
 macros, crossings, then by the unit of the registers it delays), and to the mode
 and corner whose hold path through it has the least slack. A buffer that
 delays registers of two units has a row of its own that names both. The table
-is the output of ``make hold-causes`` on release run R19 (layout of commit
-6f053c6), with 1,072,528.6 um2 of standard-cell area.
+is the output of ``make hold-causes`` on run R23, with 1,103,223.1 um2 of
+standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -538,79 +527,81 @@ is the output of ``make hold-causes`` on release run R19 (layout of commit
      - Area (um2)
      - Share of cell area
    * - Ports
-     - func ff 31, func tt 8, shift ff 500
-     - 539
-     - 5,078.6
-     - 0.47%
+     - func ss 3, func tt 16, shift ff 501
+     - 520
+     - 4,986.0
+     - 0.45%
    * - Macros
-     - func ff 2
+     - func ff 4
+     - 4
+     - 16.3
+     - 0.00%
+   * - Scan
+     - func ff 253, shift ff 175
+     - 428
+     - 1,925.6
+     - 0.17%
+   * - Crossings
+     - shift ff 21
+     - 21
+     - 83.8
+     - 0.01%
+   * - Lanes (``u_lane``)
+     - func ff 118
+     - 118
+     - 455.4
+     - 0.04%
+   * - Lane crossbar (``u_lane_xbar``)
+     - shift ff 13
+     - 13
+     - 50.0
+     - 0.00%
+   * - Job scheduler (``u_job_sched``)
+     - func ff 4
+     - 4
+     - 16.3
+     - 0.00%
+   * - Context store (``u_ctx_store``)
+     - func ff 3
+     - 3
+     - 11.3
+     - 0.00%
+   * - Combiner (``u_combiner``)
+     - shift ff 2
      - 2
      - 7.5
      - 0.00%
-   * - Scan
-     - func ff 210, shift ff 82
-     - 292
-     - 1,371.3
-     - 0.13%
-   * - Crossings
-     - shift ff 41
-     - 41
-     - 168.9
-     - 0.02%
-   * - Lanes (``u_lane``)
-     - func ff 73
-     - 73
-     - 284.0
-     - 0.03%
-   * - Lane crossbar (``u_lane_xbar``)
-     - shift ff 10
-     - 10
-     - 40.0
-     - 0.00%
-   * - Demodulator port (``u_dmd_port``)
-     - shift ff 5
-     - 5
-     - 20.0
-     - 0.00%
-   * - Job scheduler (``u_job_sched``)
-     - shift ff 1
-     - 1
-     - 3.8
-     - 0.00%
    * - Total (limit 8%)
      -
-     - 963
-     - 6,974.2
-     - 0.65%
+     - 1,113
+     - 7,552.2
+     - 0.68%
 
-Most buffers serve shift mode at ff, where every domain runs on ``test_clk`` and
-the crossings become timed same-clock paths. No buffer fell to the reset or
-clock gate classes, which are tried after the four above. The
-corner is that of the worst hold path through each buffer on the final layout,
-which names the corner that needs the buffer most, not the one at which repair
-inserted it.
+Most buffers (712 of 1,113) serve shift mode at ff, where every domain runs on
+``test_clk`` and the crossings become timed same-clock paths. No buffer fell to the
+reset or clock gate classes, which are tried after the four above. The corner is that
+of the worst hold path through each buffer on the final layout, which names the corner
+that needs the buffer most, not the one at which repair inserted it.
 
 
 Known limitations and open items
 ================================
 
 * The view checks, the hold buffers and every figure in these notes come from
-  release run R19 (layout of commit 6f053c6), with views built by ``make views
-  check-views hold-causes`` from the extraction of that run's sign-off, which
-  gave SIGNOFF PASS. Setup and hold pass in both modes at ss, tt and ff.
-* The ``clk_core`` tree misses its targets at ss on run R19. The project's
+  run R23 (layout of the flow of commit e5f3d81), with views built by ``make views
+  check-views hold-causes`` from the extraction of that run's sign-off, which gave
+  SIGNOFF PASS. Setup and hold pass in both modes at ss, tt and ff.
+* The ``clk_core`` tree misses its targets at ss on run R23. The project's
   clock-tree check with the sign-off extraction at ss gives ``clk_core``
-  insertions of 3.036 to 4.157 ns, a skew of 1.121 ns. In shift, ``test_clk``
-  reaches up to 4.193 ns, and the latest insertions of its three trees (core
-  4.193 ns, cpri 3.534 ns, hclk 3.703 ns) lie 0.659 ns apart. The limits are
-  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.596 ns) and ff the
+  insertions of 3.165 to 4.139 ns, a skew of 0.974 ns. In shift, ``test_clk``
+  reaches up to 4.187 ns, and the latest insertions of its three trees (core
+  4.187 ns, cpri 3.559 ns, hclk 3.838 ns) lie 0.629 ns apart. The limits are
+  0.6 ns of skew and 3.5 ns of insertion. At tt (skew 0.528 ns) and ff the
   trees pass. The ``clk_core`` figures include the SRAM clock pins and are
   estimates for that reason. Sign-off's timing, which uses these trees, passes.
-* The Liberty model of shift mode at ss differs from the block's own timing by
-  50.03 ps at ``smp_data[0]``, just beyond the 50 ps bound of its check, on the
-  pessimistic side (see view checks).
-* The AHB response to a transfer during the bridge's own reset is in the
-  layouts of runs R12, R13, R15 and R19 but not in that of run R11 (see resets).
+* The Liberty models give up to 46 ps more hold slack than the block's own timing
+  at ``ahb_hwdata[2]`` (shift, ss), inside the 50 ps bound of their check but on the
+  unsafe side (see view checks).
 * The SRAM-related figures at ss and ff are estimates from the typical-only
   timing view of the macros (see SRAM timing views).
 * The timing models leave out the exceptions that name a ``-through`` or
@@ -618,7 +609,6 @@ Known limitations and open items
   as recovery checks. Crossings stay inside the block, so your timing of the
   ports is unaffected.
 * Capture is not timed as a mode of its own.
-* The static drop on release run R19 (layout of commit 6f053c6) is 0.90% of
-  1.6 V on ``VDD`` (14.4 mV, at bank 4's SRAM) and 0.87% on ``VSS`` (13.9 mV,
-  at bank 3's SRAM). It was computed from the feed points of the sign-off
+* The static drop on run R23 is 0.90% of 1.6 V on ``VDD`` (14.4 mV, at bank 4's
+  SRAM) and 0.87% on ``VSS`` (13.9 mV, at bank 3's SRAM). It was computed from the feed points of the sign-off
   configuration, not from the chip's grid.

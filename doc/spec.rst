@@ -827,11 +827,11 @@ Figure                                      Measured
 ==========================================  ============================
 ``LANES`` chosen                            3, from trial synthesis
 Synthesised cells                           68,154, trial synthesis at ss
-Placed logic instances                      93,679, final layout of run R11
-Tap cells                                   65,616, run R11
-Cell area                                   1.063 mm2 without taps, run R11
+Placed logic instances                      96,409, final layout of run R23
+Tap cells                                   65,616, run R23
+Cell area                                   1.103 mm2 without taps, run R23
 Core outline from the frozen netlist        6,985.10 x 1,164.16 um
-Hold-buffer area, share of cell area        8,845 um2, 0.83%, run R11
+Hold-buffer area, share of cell area        7,552 um2, 0.68%, run R23
 ==========================================  ============================
 
 
@@ -844,9 +844,9 @@ transmitted fields. Its sustained workload with 4 x ``LANES`` users at four
 paths reports the lane load per slot (limit 80%) and the longest demodulator
 read latency without a write collision (limit five cycles).
 
-In the sign-off bench check of 07:31 UTC on commit 246923c, all eleven top-level runs
-passed in Verilator, and the workload run (12 users with four paths, N_p = 8)
-gave these figures:
+In the sign-off bench check of run R23 (the sign-off run on the RTL of commit
+14256ca), all twelve top-level runs passed in Verilator, and the workload run
+(12 users with four paths, N_p = 8) gave these figures:
 
 ==============================  ========  =======
 Figure                          Measured  Limit

@@ -286,16 +286,17 @@ stage does not give the figure. The records below the table say what each run de
      - 69,747 synthesised
      - not counted
    * - R23 scheduler repair
-     - 87c26df (flow of d269831)
+     - 64c7d37 (flow of e5f3d81, antenna stage)
      - 3
-     - GDS; sign-off not finished, antenna failed
-     - +0.390 (flow)
+     - GDS, whole sign-off: SIGNOFF PASS; own clock-tree check fails at ss; views
+       and their 23 checks pass
+     - +0.925 (sign-off)
      - 0
-     - +0.080 (flow)
+     - +0.073 (sign-off, ff)
      - 0
-     - 0 (flow and sign-off drc)
-     - 69,747 synthesised
-     - not counted
+     - 0 (sign-off routing, LVS and DRC)
+     - 96,409 logic
+     - 1.103
 
 Records
 =======

@@ -186,8 +186,7 @@ buffers PASS (0.68% of standard-cell area); utilisation PASS (48.56%); floorplan
 PASS; four-state reset on the RTL and the final netlist PASS; scan shift PASS. So
 ``make signoff`` ends with an error, from the own clock-tree check alone.
 
-Not run on this layout: ``make views check-views hold-causes`` (doc/integration.rst
-keeps R19's figures), ``.ci/run`` on commits after 87c26df, and ``--release``.
+Not run on this layout: ``--release``. The hand-off views follow (section below).
 
 Own checks before the antenna stage
 -----------------------------------
@@ -223,3 +222,64 @@ clk_core at ss (own check)               3.036 to 4.157   3.165 to 4.139 ns
 Sign-off                                 SIGNOFF PASS     SIGNOFF PASS (e5f3d81 layout)
 =======================================  ===============  ==============================
 
+Hand-off views
+--------------
+
+``make views check-views THREADS=4 VIEW_RUN="run R23 (layout of the flow of commit
+e5f3d81)"`` and, beside it, ``make hold-causes THREADS=4`` ran on 2026-12-24 from
+16:26 UTC in a fresh clone of commit d71803f whose build folder was R23's, on the
+extraction of the whole sign-off run above. Every stage stamp of the layout matched
+its inputs' content, so no layout stage was redone. The clone's ``flow/stream.py`` had
+the checkout's date, newer than the GDS, and the GDS rule compares dates for that
+script, so its date was set back by hand to keep the signed-off GDS; the content was
+that of commit e5f3d81. The views and their checks ended at 16:38 UTC
+(``build/views/check_views.log``)::
+
+    check_views: outline: PASS, LEF 7006.26 x 1185.92 um, GDS boundary (0.0, 0.0, 7006.26, 1185.92)
+    check_views: signal pins: PASS, 218 LEF pins against GDS pin shapes and labels
+    check_views: supply pins: PASS, ['VDD', 'VSS'] on ['met4', 'met5'], 1106 feed points
+    check_views: obstructions: PASS, met1 to met4 closed over the outline
+    check_views: netlists: PASS, 96419 cells to simulate, 162035 for LVS
+    check_views: model func ss_100C_1v60: PASS, 406 port slacks compared, largest difference +44 ps at ahb_hwdata[2] min, ...
+    check_views: model shift ss_100C_1v60: PASS, 406 port slacks compared, largest difference +46 ps at ahb_hwdata[2] min, ...
+    check_views: 23 passed, 0 failed
+
+Every model's largest difference lies at ``ahb_hwdata[2]`` (19 to 46 ps), where the
+model gives more hold slack and less setup slack than the flat netlist. The flat hold
+path at ss in func was timed once by hand in OpenROAD on the views' netlist, SPEF and
+SDC: the port's 0.12 pF net, a ``buf_2`` repair buffer and an ``a22o_1`` into
+``u_ahb_regs.hold_data[2]``, 2.013 ns of slack against the model's 2.056 ns. The
+difference at ``smp_data[0]``, the largest on R19 (50.03 ps), is within 4 ps here.
+
+From ``build/views/hold_causes.log``::
+
+    ports                                shift_ff_n40C_1v95       501       4795.8      0.435
+    scan                                 func_ff_n40C_1v95        253       1021.0      0.093
+    other u_lane                         func_ff_n40C_1v95        118        455.4      0.041
+    total                                                        1113       7552.2      0.685
+    HOLD CAUSES PASS
+
+The views' clock tables (``edpcch_det_MODE.clocks.tsv``), reference arrivals
+(``check/references_MODE_CORNER.tsv``), model tables and the sign-off power and drop
+figures went into doc/integration.rst and the README's targets table.
+
+``tests/unit/run_sched.sh --faults`` ran beside CI (below) on the same commit: 32 passed,
+0 failed, and each of the four fault copies failed the bench as it should, among them
+``fault_sched_copy`` (the code copy of the mutant survivor in ``job_sched``).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d71803f, with an empty home folder and the build
+folder empty, from 16:46 UTC (``build/ci/summary.txt``)::
+
+    bench            PASS   2308 s
+    runs             PASS    394 s
+    model-test       PASS      9 s
+    unit-ci          PASS    155 s
+    place            PASS    130 s
+    check-placed     PASS    164 s
+    equiv            PASS     84 s
+    check-floorplan  PASS     23 s
+    early            PASS    538 s
+    ci: PASS
