@@ -487,12 +487,13 @@ runs.
 The AHB write-data ports carry the largest differences. At ss in func, the flat hold
 path from ``ahb_hwdata[2]`` on run R23 runs from the port over a 0.12 pF net into a
 ``buf_2`` repair buffer and an ``a22o_1`` to ``u_ahb_regs.hold_data[2]``, with 2.013 ns
-of hold slack; the model gives 2.056 ns. So the model's arcs give this port more
-delay on both edges than the flat path does: its hold figure errs on the unsafe side
-by up to 46 ps, and its setup figure on the safe side. Against the port budgets the
-block's own hold slack at the ``ahb_hwdata`` ports is at least 1.147 ns (shift, ff)
-and 1.590 ns at ss, so the difference matters only where your input changes well
-before the budget's minimum. The model's tables were not traced further.
+of hold slack; the model gives 2.056 ns. So the model asks this port for more setup
+time and less hold time than the flat path does: its hold figure errs on the unsafe
+side by up to 46 ps, and its setup figure on the safe side. Against the port budgets
+the block's own hold slack at the ``ahb_hwdata`` ports is at least 1.147 ns (shift, ff)
+and 1.590 ns at ss, so the difference matters only where your own timing with the
+model finds less than 46 ps of hold slack at these ports. The model's tables were not
+traced further.
 
 SRAM timing views
 =================
@@ -590,7 +591,8 @@ Known limitations and open items
 * The view checks, the hold buffers and every figure in these notes come from
   run R23 (layout of the flow of commit e5f3d81), with views built by ``make views
   check-views hold-causes`` from the extraction of that run's sign-off, which gave
-  SIGNOFF PASS. Setup and hold pass in both modes at ss, tt and ff.
+  SIGNOFF PASS; only the bad inputs of the view checks come from run R11. Setup and
+  hold pass in both modes at ss, tt and ff.
 * The ``clk_core`` tree misses its targets at ss on run R23. The project's
   clock-tree check with the sign-off extraction at ss gives ``clk_core``
   insertions of 3.165 to 4.139 ns, a skew of 0.974 ns. In shift, ``test_clk``
@@ -610,5 +612,5 @@ Known limitations and open items
   ports is unaffected.
 * Capture is not timed as a mode of its own.
 * The static drop on run R23 is 0.90% of 1.6 V on ``VDD`` (14.4 mV, at bank 4's
-  SRAM) and 0.87% on ``VSS`` (13.9 mV, at bank 3's SRAM). It was computed from the feed points of the sign-off
-  configuration, not from the chip's grid.
+  SRAM) and 0.87% on ``VSS`` (13.9 mV, at bank 3's SRAM). It was computed from the
+  feed points of the sign-off configuration, not from the chip's grid.
